@@ -202,7 +202,7 @@ A channel key is eight 32-bit beats, ``w0`` and ``k0`` in two shares each. A bea
 Entropy port and start-up
 -------------------------
 
-After every release of ``rst_n`` the engine reseeds every mask generator from the entropy port and clears the RAM by writing the zero codeword to every row. ``ent_ready`` is high from the first cycle after reset until the reseed is complete, and low afterwards until the next reset. A testbench should offer entropy with ``ent_valid`` high and random data. The reseed takes a fixed number of beats given in the specification, and the RAM sweep takes 1,024 cycles and runs at the same time.
+After every release of ``rst_n`` the engine reseeds every mask generator from the entropy port and clears the RAM by writing the zero codeword to every row. ``ent_ready`` is low in the first cycle after reset, high from the second cycle until the reseed is complete, and low afterwards until the next reset. It is driven from registers only, so no path runs from ``rst_n`` to it. A testbench should offer entropy with ``ent_valid`` high and random data. The reseed takes a fixed number of beats given in the specification, and the RAM sweep takes 1,024 cycles and runs at the same time.
 
 Transfers on either window are accepted from the first cycle after ``rst_n`` rises (an address phase in that cycle is captured), but their data phases wait with ``hreadyout`` low until start-up is done. Start-up is done when the reseed and the RAM sweep have both finished. Status bit ``READY`` in the ring register ``STATUS`` shows it. A block of the RAM window that was never written after the reset reads as the decryption of ciphertext 0 with check byte 0, which raises no alarm.
 

@@ -885,7 +885,7 @@ module linosa_mee_tb;
       ent_beats++;
       ent_taken = 1'b1;
       if (ent_ready_fell) fail("ent_ready rose again after the reseed");
-    end else if (!ent_ready && !ent_ready_fell) begin
+    end else if (!ent_ready && !ent_ready_fell && edge_count > release_edge) begin
       ent_ready_fell = 1'b1;
     end
   endfunction
@@ -991,7 +991,8 @@ module linosa_mee_tb;
     if (!reset_seen || in_reset) return;
     if (edge_count < release_edge + SWEEP_CYCLES - 2 && key_ready)
       fail("key_ready high before the RAM sweep can have finished");
-    if (edge_count == release_edge && !ent_ready) fail("ent_ready low in the first cycle after rst_n");
+    if (edge_count == release_edge && ent_ready) fail("ent_ready high in the first cycle after rst_n");
+    if (edge_count == release_edge + 1 && !ent_ready) fail("ent_ready low in the second cycle after rst_n");
     key_sample();
     ahb_sample(RAM);
     ahb_sample(NVM);
