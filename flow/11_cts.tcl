@@ -17,7 +17,6 @@ clock_tree_synthesis \
     {*}$tree_options
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-assign_new_cells
 detailed_placement
 check_placement
 

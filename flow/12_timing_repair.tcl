@@ -57,7 +57,6 @@ repair_timing -hold -hold_margin $hold_margin
 report_corners "after hold repair"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-assign_new_cells
 detailed_placement
 check_placement
 puts [format "rows %.1f%% full after repair" [placed_utilization]]

@@ -21,7 +21,6 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-assign_new_cells
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -55,7 +55,7 @@ foreach {insts side depth_sign} [list $lower_insts yMax 1 $upper_insts yMin -1 $
 }
 puts "gap mouths: [llength $mouths] soft blockages"
 
-make_unit_fences
+pad_engines
 global_placement -density $place_density
 
 foreach blockage $mouths {

@@ -1,7 +1,7 @@
 # Buffer trees, electrical repair, timing repair and detailed placement
 source [file join [file dirname [info script]] load.tcl]
-source [file join [file dirname [info script]] buffer_tree.tcl]
 source [file join [file dirname [info script]] unit_groups.tcl]
+source [file join [file dirname [info script]] buffer_tree.tcl]
 
 load_stage 7_scan_stitch
 load_timing func
@@ -26,7 +26,7 @@ build_buffer_trees $tree_min_fanout
 estimate_parasitics -placement
 repair_design
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-assign_new_cells
+pad_engines
 detailed_placement
 
 # Timing repair
@@ -53,7 +53,6 @@ if {[catch {repair_timing -setup -skip_pin_swap -max_utilization $limit} message
     }
     puts "timing repair stopped at its area limit"
 }
-assign_new_cells
 detailed_placement
 check_placement
 puts [format "timing repair: cell area %.0f to %.0f um2 (%+.1f%%)" $area_before [cell_area] [expr {100.0 * ([cell_area] / $area_before - 1)}]]

@@ -1,6 +1,5 @@
 # Settings and corner set-up of the stages after placement
 source [file join [file dirname [info script]] load.tcl]
-source [file join [file dirname [info script]] unit_groups.tcl]
 
 # Corners
 # The SRAMs have a typical view only, which every corner reads. Each corner takes the

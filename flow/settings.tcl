@@ -31,13 +31,11 @@ set upper_row_orient MX
 set macro_halo 10
 set narrow_space 30
 
-# Placement groups by data flow
-# Cells of the first units go to the memory channel, those of the second to the band and the
-# strip under the notch. The scheduler's shared logic and the top's glue follow the cells they
-# connect to, since either path runs through them. The RAM controller goes with the macros it
-# drives: the upper row and bank 3 face the band, so only its cells that reach the lower row
-# alone stay in the channel. Only the key store's named registers are listed, so that the
-# select and hold logic of each channel's key follows its registers.
+# Units by region
+# The NVM path serves the memory channel and the RAM path the band and the strip under the
+# notch. The channel is sized from these shares of the cell area. The placer is not fenced by
+# them, since exclusive regions cost a third more global-route overflow and 2 ns of slack
+# (runs/place_fences.rst), and the pins and macros already pull each path to its region.
 set channel_units {u_keystore.nvm_* u_nvm_port.* u_sched.u_nvm.* u_sched.nvm_* u_nvm_cipher.* u_nvm_maskgen.* u_nvm_port_ctrl.*}
 set band_units {u_ram_port.* u_sched.u_ram.* u_sched.ram_* u_sched.skid_* u_ram_cipher.* u_ram_maskgen.* u_keystore.ram_* u_keystore.load_* u_keystore.drain_* u_keystore.key_ok* u_entropy.* u_ring.* u_ram_ctrl.*}
 
@@ -64,6 +62,7 @@ set ring_chain 15
 
 # Placement
 set place_density 0.60
+set engine_padding 1
 set mouth_depth 40
 set mouth_overhang 15
 

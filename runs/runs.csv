@@ -23,3 +23,5 @@ south_1,trial global route,-2.362,-2113.2,0.502,358809,,south-edge revision of f
 strips_1,trial global route,-3.353,-2721.405,0.462,206822,,73009 cells synthesized; median over three seeds 197874 tracks
 south_2,trial global route,-4.375,-3569.838,0.458,304834,,south-edge revision of strips_1 netlist
 ports_1,trial global route,-2.330,-290.948,0.445,208621,,71647 cells synthesized
+ports_1_unfenced,trial global route,-0.440,-7.764,-0.298,143103,,ports_1 netlist without region fences (scratch copy); detailed route of it stopped after 8 iterations at 88038 violations
+fences_1,trial global route,-0.785,-33.309,-0.330,142478,,0.943 mm2 cells; fence-free with engine padding

@@ -210,18 +210,26 @@ def clock_of(name, design, pin_net):
 
 
 def buffered(net, design, pin_net, net_loads):
-    """The net and every net behind buffers that it drives."""
-    found = [net]
-    index = 0
-    while index < len(found):
-        for instance, pin in net_loads.get(found[index], []):
+    """The net and every net behind buffers and inverters that it drives, with the number of
+    inversions on the way to each (repair may put inverter pairs on a chain)."""
+    found = {net: 0}
+    queue = [net]
+    while queue:
+        current = queue.pop(0)
+        for instance, pin in net_loads.get(current, []):
             if instance == "PIN" or pin != "A":
                 continue
-            if re.search(r"__(buf|clkbuf|dlygate)", design["components"][instance]["master"]):
-                output = pin_net.get((instance, "X"))
-                if output and output not in found:
-                    found.append(output)
-        index += 1
+            master = design["components"][instance]["master"]
+            if re.search(r"__(buf|clkbuf|dlygate)", master):
+                inversion = 0
+            elif re.search(r"__(inv|clkinv)_", master):
+                inversion = 1
+            else:
+                continue
+            output = pin_net.get((instance, "X" if inversion == 0 else "Y"))
+            if output and output not in found:
+                found[output] = found[current] + inversion
+                queue.append(output)
     return found
 
 
@@ -250,13 +258,16 @@ def trace_chains(design, settings, check):
             loads = [instance for item in nets for instance, pin in net_loads.get(item, []) if pin == "SCD"]
             if not loads:
                 break
+            inverted = [item for item in nets if nets[item] % 2 and any(pin == "SCD" for _, pin in net_loads.get(item, []))]
+            check.require(not inverted, "chain %d: scan data inverted on the way to %s" % (chain, loads[0]))
             if len(loads) > 1 or loads[0] in chained:
                 check.require(False, "chain %d: scan data fans out or loops at net %s" % (chain, net))
                 break
             flops.append(loads[0])
             chained.add(loads[0])
             net = pin_net.get((loads[0], "Q"))
-        reached = net is not None and port_out["net"] in buffered(net, design, pin_net, net_loads)
+        tail = buffered(net, design, pin_net, net_loads) if net is not None else {}
+        reached = port_out["net"] in tail and tail[port_out["net"]] % 2 == 0
         check.require(reached and flops, "chain %d does not reach scan_out[%d]" % (chain, chain))
         clocks = {clock_of(flop, design, pin_net) for flop in flops}
         expected = "clk_ring" if chain == ring_chain else "clk"
