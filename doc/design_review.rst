@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started. Each row is a fault shown with a concrete case. Rows R1 to R10 come from that review, S1 to S5 from a second reading of the plan, and P1 to P3 from the protocol models and the first bench runs. Bench runs are those of the top-level testbench.
+The plan was reviewed against the requirements before design work started. Each row is a fault shown with a concrete case. Rows R1 to R10 come from that review, S1 to S5 from a second reading of the plan, P1 to P3 from the protocol models and the first bench runs, and L1 to L2 from the layout trials. Bench runs are those of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,13 @@ The plan was reviewed against the requirements before design work started. Each 
      - minor
      - The interface now defines admission as the data phase proceeding, so that transfer uses the new key.
      - Bench run keys
+   * - L1
+     - The entropy port gated ``ent_ready`` and the mask generators' beat valids with ``rst_n`` itself, so the reset tree lay on a path to an output port. Placed, it missed by 2.33 ns (run ports_1).
+     - major
+     - A register that rises at the first edge after reset does the gating, and ``ent_ready`` rises in the second cycle after reset.
+     - Bench run resets (``ent_ready`` low in the first cycle and high in the second), run fences_1
+   * - L2
+     - The SRAMs give read data after the falling edge, and the lower row lies across the upper row from the RAM engine, so half a cycle did not reach the engine's entry register. After the clock tree it missed by 1.14 ns (run fences_1).
+     - major
+     - The controller registers the read data and check byte once and checks the syndrome there. This spends the spare cycle of the read latency, which is now 28 of 28, and a read is taken only while the skid buffer can hold every read in flight.
+     - Unit bench of the RAM controller, bench run latency

@@ -259,7 +259,7 @@ Note that the worst case at U = 6 needs a long run at exactly the full rate, in 
 RAM read latency
 ----------------
 
-The requirements allow 28 cycles from the address phase to the data. An uncontended read with an empty loop uses 27 cycles at every U (the bench measures 27 at U = 3):
+The requirements allow 28 cycles from the address phase to the data. An uncontended read with an empty loop uses all 28 at every U:
 
 .. list-table::
    :header-rows: 1
@@ -271,13 +271,15 @@ The requirements allow 28 cycles from the address phase to the data. An unconten
    * - 1
      - the address, in the SRAM's port 0 (data appear after the falling edge)
    * - 2
+     - the read data and check byte, in the RAM controller's read register
+   * - 3
      - the read data, in the cipher's entry register, with the refresh
-   * - 3 to 26
+   * - 4 to 27
      - the 24 half-layer registers
-   * - 27
-     - ``hrdata`` in the master (one XOR of key share and one select after the edge-26 register)
+   * - 28
+     - ``hrdata`` in the master (one XOR of key share and one select after the edge-27 register)
 
-One cycle is spare. Any register added on this path uses it up, so it may only be spent with a written reason. The syndrome is computed in the cycle after edge 2, beside the data path. The SRAM data arrive after the falling edge of cycle 1, which leaves a little over 4 ns of the half cycle for the path into the entry register (an estimate, because the macros have typical timing only). A read that waits at the mux adds its admission wait to the 27 cycles.
+The read register at edge 2 was added after the first clock tree (review row L2). Before it the SRAM data, which arrive after the falling edge of cycle 1, had to cross from the lower row to the RAM engine in the band within half a period, and missed by 1.14 ns. No cycle is spare now, so any further register on this path breaks the requirement. The syndrome of the read register is computed beside the data path. A read that waits at the mux adds its admission wait to the 28 cycles.
 
 Memory
 ------

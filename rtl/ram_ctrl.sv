@@ -1,9 +1,9 @@
 // Encrypted RAM of eight ciphertext macros in four 64-bit banks, with the
 // Hsiao check bytes in two more macros. After every reset the zero codeword
 // is written to every row before requests are taken. Requests drive the macro
-// pins directly and read data leaves straight from the macros, so a block
-// reaches the cipher in the cycle after its request. A registered copy of each
-// read is checked in the following cycle, off the cipher's data path.
+// pins directly. The selected bank's read data and check byte are registered
+// once, and the block leaves from that register two cycles after its request
+// while the syndrome of the same register raises ecc_error beside it.
 
 module ram_ctrl (
   input  logic        clk,
@@ -190,41 +190,45 @@ module ram_ctrl (
   );
 
   // Read return
+  // The macros give read data after the falling edge, and the lower row lies
+  // across the upper row from the RAM engine, so half a cycle did not reach
+  // the engine's entry register (-1.14 ns after the clock tree). The data is
+  // registered here first, which spends the spare cycle of the read latency.
+  logic       read_valid;
   logic [1:0] read_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_valid  <= 1'b0;
-      read_bank <= '0;
+      read_valid <= 1'b0;
+      read_bank  <= '0;
     end else begin
-      rd_valid <= access && !req_write;
+      read_valid <= access && !req_write;
       if (access && !req_write) begin
         read_bank <= bank;
       end
     end
   end
 
-  assign rd_data = bank_rdata[read_bank];
-
-  // Syndrome check
-  logic        held_valid;
+  // Read register and syndrome check
   logic [63:0] held_data;
   logic [7:0]  held_check;
   logic [7:0]  syndrome;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_valid <= 1'b0;
+      rd_valid   <= 1'b0;
       held_data  <= '0;
       held_check <= '0;
     end else begin
-      held_valid <= rd_valid;
-      if (rd_valid) begin
-        held_data  <= rd_data;
+      rd_valid <= read_valid;
+      if (read_valid) begin
+        held_data  <= bank_rdata[read_bank];
         held_check <= check_rdata[read_bank[1]];
       end
     end
   end
+
+  assign rd_data = held_data;
 
   hsiao_check u_check (
     .data     (held_data),
@@ -232,6 +236,6 @@ module ram_ctrl (
     .syndrome (syndrome)
   );
 
-  assign ecc_error = held_valid && (syndrome != 8'h00);
+  assign ecc_error = rd_valid && (syndrome != 8'h00);
 
 endmodule

@@ -144,7 +144,9 @@ module sched #(
   logic        ram_mem_rsp_ready;
   logic [63:0] ram_mem_rsp_data;
   logic [16:0] ram_mem_rsp_tag;
+  logic [16:0] ram_issued_tag;
   logic [16:0] ram_read_tag;
+  logic        ram_read_issued;
   logic [1:0]  skid_count;
   logic [63:0] skid_data [2];
   logic [16:0] skid_tag [2];
@@ -154,7 +156,9 @@ module sched #(
   assign ram_req_valid = ram_mem_req_valid;
   assign ram_req_write = ram_mem_req_write;
   assign ram_req_block = ram_mem_req_block;
-  assign ram_mem_read_ok = ({1'b0, skid_count} + {2'b00, ram_rd_valid}) <= 3'd1;
+  // A read is taken only if the skid buffer can hold it and every read still
+  // on its way from the macros, should the channel stop taking responses.
+  assign ram_mem_read_ok = ({1'b0, skid_count} + {2'b00, ram_rd_valid} + {2'b00, ram_read_issued}) <= 3'd1;
 
   assign ram_mem_rsp_valid = skid_count != 2'd0 || ram_rd_valid;
   assign ram_mem_rsp_data = (skid_count != 2'd0) ? skid_data[0] : ram_rd_data;
@@ -162,9 +166,19 @@ module sched #(
   assign skid_pop = skid_count != 2'd0 && ram_mem_rsp_ready;
   assign skid_push = ram_rd_valid && (skid_count != 2'd0 || !ram_mem_rsp_ready);
 
+  // Read tags follow the controller's two register stages
   always_ff @(posedge clk) begin
     if (ram_mem_req_valid && ram_req_ready && !ram_mem_req_write) begin
-      ram_read_tag <= ram_mem_req_tag;
+      ram_issued_tag <= ram_mem_req_tag;
+    end
+    ram_read_tag <= ram_issued_tag;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_read_issued <= 1'b0;
+    end else begin
+      ram_read_issued <= ram_mem_req_valid && ram_req_ready && !ram_mem_req_write;
     end
   end
 

@@ -120,19 +120,20 @@ module ram_ctrl_tb;
   int   release_cycle;
   logic expect_read;
   logic [63:0] expect_data;
-  logic expect_syndrome_read;
   logic expect_error;
-  logic next_error;
+  logic issued_read;
+  logic [63:0] issued_data;
+  logic issued_error;
   int   reads;
   int   writes;
   int   errors_seen;
   int   bank_reads [4];
 
   task automatic reset_monitor();
-    expect_read          = 1'b0;
-    expect_syndrome_read = 1'b0;
-    expect_error         = 1'b0;
-    next_error           = 1'b0;
+    expect_read  = 1'b0;
+    expect_error = 1'b0;
+    issued_read  = 1'b0;
+    issued_error = 1'b0;
   endtask
 
   initial begin
@@ -162,19 +163,22 @@ module ram_ctrl_tb;
         if (expect_read && rd_data !== expect_data) begin
           $error("read data %h, expected %h", rd_data, expect_data);
         end
-        if (ecc_error !== (expect_syndrome_read && expect_error)) begin
-          $error("ecc_error is %b, expected %b", ecc_error, expect_syndrome_read && expect_error);
+        if (ecc_error !== (expect_read && expect_error)) begin
+          $error("ecc_error is %b, expected %b", ecc_error, expect_read && expect_error);
         end
         if (ecc_error) begin
           errors_seen++;
         end
-        expect_syndrome_read = expect_read;
-        expect_error         = next_error;
-        expect_read          = 1'b0;
+        // A read leaves the controller two cycles after its request, with its
+        // syndrome result beside it.
+        expect_read  = issued_read;
+        expect_data  = issued_data;
+        expect_error = issued_error;
+        issued_read  = 1'b0;
         if (req_valid && req_ready && !req_write && !scan_mode) begin
-          expect_read = 1'b1;
-          expect_data = model_data[req_block];
-          next_error  = encode(model_data[req_block]) != model_check[req_block];
+          issued_read  = 1'b1;
+          issued_data  = model_data[req_block];
+          issued_error = encode(model_data[req_block]) != model_check[req_block];
           reads++;
           bank_reads[req_block[1:0]]++;
         end
