@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started. Each row is a fault shown with a concrete case. Rows R1 to R10 come from that review, S1 to S5 from a second reading of the plan, P1 to P3 from the protocol models and the first bench runs, and L1 to L2 from the layout trials. Bench runs are those of the top-level testbench.
+The plan was reviewed against the requirements before design work started. Each row is a fault shown with a concrete case. Rows R1 to R10 come from that review, S1 to S5 from a second reading of the plan, P1 to P3 from the protocol models and the first bench runs, and L1 to L3 from the layout trials. Bench runs are those of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,8 @@ The plan was reviewed against the requirements before design work started. Each 
      - major
      - The controller registers the read data and check byte once and checks the syndrome there. This spends the spare cycle of the read latency, which is now 28 of 28, and a read is taken only while the skid buffer can hold every read in flight.
      - Unit bench of the RAM controller, bench run latency
+   * - L3
+     - The scheduler's NVM request is decided late in the cycle, from the bus port's queue head through the in-flight table's compare, and the NVM port counted it, queued its tag and loaded its skid buffer in the same cycle. Placed, that missed by 0.67 ns (run fences_2).
+     - major
+     - The NVM port registers an accepted request first and queues it a cycle later in a three-entry shifting queue whose head drives the controller. Its ready leaves room for the registered request, so it still takes one request a cycle.
+     - Unit bench of the NVM port (full rate and back-pressure), bench run nvm

@@ -1,8 +1,10 @@
-// Valid/ready port to the NVM controller. Requests and responses each pass a
-// two-entry skid buffer, so every output to the controller is registered and
-// neither ready depends on the far side in the same cycle. The tag and write
-// flag of each accepted request wait in an eight-entry FIFO and rejoin their
-// response, which the controller returns in request order.
+// Valid/ready port to the NVM controller. An accepted request is registered
+// first and then waits in a three-entry shifting queue whose head drives the
+// controller, and responses pass a two-entry skid buffer, so every output to
+// the controller is registered and neither ready depends on the far side in
+// the same cycle. The tag and write flag of each request wait in an
+// eight-entry FIFO and rejoin their response, which the controller returns in
+// request order.
 
 module nvm_port #(
   parameter int TAG_W = 40
@@ -52,13 +54,18 @@ module nvm_port #(
   logic [3:0] pending_count;
   logic [3:0] sent_count;
   logic       req_fire;
+  logic       in_valid;
+  logic [1:0] queued;
   logic       nvm_req_fire;
   logic       nvm_rsp_fire;
   logic       rsp_take;
-  logic       req_skid_valid;
   logic       rsp_skid_valid;
 
-  assign req_ready    = running && !req_skid_valid && (pending_count != 4'(DEPTH));
+  // The scheduler's request comes late in the cycle, so it is only registered
+  // here and counted a cycle later. The ready leaves room in the queue and the
+  // tag FIFO for the registered request as well.
+  assign req_ready    = running && (3'(queued) + 3'(in_valid) < 3'd3) &&
+                        (5'(pending_count) + 5'(in_valid) < 5'(DEPTH));
   assign req_fire     = req_valid && req_ready;
   assign nvm_req_fire = nvm_req_valid && nvm_req_ready;
 
@@ -73,7 +80,7 @@ module nvm_port #(
       pending_count <= '0;
       sent_count    <= '0;
     end else begin
-      pending_count <= pending_count + 4'(req_fire) - 4'(rsp_take);
+      pending_count <= pending_count + 4'(in_valid) - 4'(rsp_take);
       sent_count    <= sent_count + 4'(nvm_req_fire) - 4'(rsp_take);
     end
   end
@@ -89,8 +96,8 @@ module nvm_port #(
       tag_head    <= '0;
       tag_tail    <= '0;
     end else begin
-      if (req_fire) begin
-        tag_entries[tag_tail] <= {req_write, req_tag};
+      if (in_valid) begin
+        tag_entries[tag_tail] <= in_tag;
         tag_tail <= tag_tail + 3'd1;
       end
       if (rsp_take) begin
@@ -99,34 +106,51 @@ module nvm_port #(
     end
   end
 
-  // Request skid buffer
+  // Request register
   logic [REQ_W-1:0] req_in;
-  logic [REQ_W-1:0] req_main;
-  logic [REQ_W-1:0] req_skid;
-
-  assign req_in = {req_write, req_addr, req_wdata};
+  logic [TAG_W:0]   in_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      nvm_req_valid  <= 1'b0;
-      req_skid_valid <= 1'b0;
-      req_main       <= '0;
-      req_skid       <= '0;
-    end else if (!nvm_req_valid || nvm_req_ready) begin
-      nvm_req_valid  <= req_skid_valid || req_fire;
-      req_skid_valid <= 1'b0;
-      if (req_skid_valid) begin
-        req_main <= req_skid;
-      end else if (req_fire) begin
-        req_main <= req_in;
+      in_valid <= 1'b0;
+      req_in   <= '0;
+      in_tag   <= '0;
+    end else begin
+      in_valid <= req_fire;
+      if (req_fire) begin
+        req_in <= {req_write, req_addr, req_wdata};
+        in_tag <= {req_write, req_tag};
       end
-    end else if (req_fire) begin
-      req_skid_valid <= 1'b1;
-      req_skid       <= req_in;
     end
   end
 
-  assign {nvm_req_write, nvm_req_addr, nvm_req_wdata} = req_main;
+  // Request queue
+  // Entry 0 drives the controller. Entries move down by one when it takes the
+  // head, and the registered request goes behind the last valid entry.
+  logic [2:0][REQ_W-1:0] req_entries;
+  logic [1:0]            req_keep;
+
+  assign req_keep = queued - 2'(nvm_req_fire);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued        <= '0;
+      nvm_req_valid <= 1'b0;
+      req_entries   <= '0;
+    end else begin
+      queued        <= req_keep + 2'(in_valid);
+      nvm_req_valid <= (req_keep != 2'd0) || in_valid;
+      for (int k = 0; k < 3; k++) begin
+        if (in_valid && 2'(k) == req_keep) begin
+          req_entries[k] <= req_in;
+        end else if (nvm_req_fire && k < 2) begin
+          req_entries[k] <= req_entries[k + 1];
+        end
+      end
+    end
+  end
+
+  assign {nvm_req_write, nvm_req_addr, nvm_req_wdata} = req_entries[0];
 
   // Response skid buffer
   logic [RSP_W-1:0] rsp_in;

@@ -2281,7 +2281,7 @@ module linosa_mee_tb;
   // ------------------------------------------------------------------
   // Main
 
-  real simulated_limit_us = 400.0;
+  real simulated_limit_us = 600.0;
 
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";

@@ -140,12 +140,19 @@ module top_smoke_tb;
 
   assign nvm_req_ready = 1'b1;
 
-  // The model samples handshakes before the edge and updates after it.
+  // The model samples handshakes and request fields before the edge and
+  // updates after it.
   always @(negedge clk) begin
-    bit request_moves;
-    bit response_moves;
+    bit          request_moves;
+    bit          response_moves;
+    logic [31:0] request_addr;
+    logic        request_write;
+    logic [63:0] request_wdata;
     request_moves = nvm_req_valid && nvm_req_ready;
     response_moves = nvm_rsp_valid && nvm_rsp_ready;
+    request_addr = nvm_req_addr;
+    request_write = nvm_req_write;
+    request_wdata = nvm_req_wdata;
     @(posedge clk);
     #1;
     if (!rst_n) begin
@@ -159,12 +166,12 @@ module top_smoke_tb;
       if (request_moves) begin
         logic [63:0] data;
         logic        error;
-        error = nvm_req_addr == NVM_BAD_ADDR;
-        data = nvm_mem.exists(nvm_req_addr[31:3]) ? nvm_mem[nvm_req_addr[31:3]] : 64'd0;
-        if (nvm_req_write && !error) begin
-          nvm_mem[nvm_req_addr[31:3]] = nvm_req_wdata;
+        error = request_addr == NVM_BAD_ADDR;
+        data = nvm_mem.exists(request_addr[31:3]) ? nvm_mem[request_addr[31:3]] : 64'd0;
+        if (request_write && !error) begin
+          nvm_mem[request_addr[31:3]] = request_wdata;
         end
-        nvm_pipe.push_back({nvm_req_write, error, data});
+        nvm_pipe.push_back({request_write, error, data});
         nvm_delay.push_back(int'($time / 10) + 4);
       end
       if (!nvm_rsp_valid && nvm_pipe.size() != 0 && nvm_delay[0] <= int'($time / 10)) begin
