@@ -220,10 +220,10 @@ def buffered(net, design, pin_net, net_loads):
             if instance == "PIN" or pin != "A":
                 continue
             master = design["components"][instance]["master"]
-            if re.search(r"__(buf|clkbuf|dlygate)", master):
-                inversion = 0
-            elif re.search(r"__(inv|clkinv)_", master):
+            if re.search(r"__(inv|clkinv|clkinvlp|bufinv)_", master):
                 inversion = 1
+            elif re.search(r"__(buf|clkbuf|dlygate)", master):
+                inversion = 0
             else:
                 continue
             output = pin_net.get((instance, "X" if inversion == 0 else "Y"))

@@ -21,6 +21,7 @@ PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 ASSIGN = re.compile(r"^ assign (.+?) = (.+?);$", re.M)
 SCAN_IN_WIDTH = re.compile(r"^ input \[(\d+):0\] scan_in;$", re.M)
 BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w+|dlymetal\w+)_\d+$")
+INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 REPORT_LINE = re.compile(r"chain\s+(\d+)\s+(\S+)\s+(\d+) flops\s+first (\S+)\s+last (\S+)")
 
 
@@ -83,6 +84,7 @@ class Netlist:
         self.spans = {}
         self.outputs = {}
         self.loads = {}
+        self.inverting = set()
         self.scan_flops = 0
         for match in INSTANCE.finditer(text):
             master, name, body = match.group(1), plain(match.group(2)), match.group(3)
@@ -96,6 +98,10 @@ class Netlist:
             elif BUFFER.match(master) and "A" in pins and "X" in pins:
                 self.loads.setdefault(pins["A"], []).append((name, "A"))
                 self.outputs[name] = pins["X"]
+            elif INVERTER.match(master) and "A" in pins and "Y" in pins:
+                self.loads.setdefault(pins["A"], []).append((name, "A"))
+                self.outputs[name] = pins["Y"]
+                self.inverting.add(name)
         for target, source in ASSIGN.findall(text):
             self.loads.setdefault(plain(source), []).append((plain(target), "assign"))
         width = SCAN_IN_WIDTH.search(text)
@@ -103,26 +109,30 @@ class Netlist:
             raise CheckFailed("the netlist has no scan_in bus")
         self.chain_count = int(width.group(1)) + 1
 
-    # Scan inputs and output ports a net reaches through buffers and assigns
+    # Scan inputs and output ports a net reaches through buffers, inverters and assigns. Timing
+    # repair may put inverter pairs on a chain; an odd count would invert the shifted data.
     def reach(self, net):
         found = []
-        pending = [net]
+        pending = [(net, 0)]
         seen = set()
         while pending:
-            current = pending.pop()
+            current, inversions = pending.pop()
             if current in seen:
                 continue
             seen.add(current)
             if current.startswith("scan_out["):
-                found.append(("port", current))
+                found.append(("port", current, inversions))
             for name, pin in self.loads.get(current, []):
                 if pin == "SCD":
-                    found.append(("flop", name))
+                    found.append(("flop", name, inversions))
                 elif pin == "assign":
-                    pending.append(name)
+                    pending.append((name, inversions))
                 else:
-                    pending.append(self.outputs[name])
-        return found
+                    pending.append((self.outputs[name], inversions + (name in self.inverting)))
+        for kind, name, inversions in found:
+            if inversions % 2:
+                raise CheckFailed(f"scan data reaches {name} inverted")
+        return [(kind, name) for kind, name, _ in found]
 
     def trace(self, chain):
         flops = []

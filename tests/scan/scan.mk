@@ -1,4 +1,4 @@
-# Scan flush of the placed netlist: make -f tests/scan/scan.mk scan-flush
+# Scan flush of the placed netlist, or of SCAN_DEF: make -f tests/scan/scan.mk scan-flush
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 VARIANT ?= base
@@ -6,7 +6,8 @@ PLACED := $(ROOT)/build/linosa_mee-$(VARIANT)
 SCAN_BUILD := $(ROOT)/build/scan
 SCAN_THREADS := 4
 
-SCAN_FLUSH = python3 $(ROOT)/scripts/scan_flush.py --def $(PLACED)/8_detail_place.def \
+SCAN_DEF ?= $(PLACED)/8_detail_place.def
+SCAN_FLUSH = python3 $(ROOT)/scripts/scan_flush.py --def $(SCAN_DEF) \
 	--chains $(PLACED)/scan_chains.rpt --threads $(SCAN_THREADS)
 
 .PHONY: scan-flush scan-flush-bad
