@@ -62,7 +62,7 @@ module nvm_port #(
   logic       rsp_skid_valid;
 
   // The scheduler's request comes late in the cycle, so it is only registered
-  // here and counted a cycle later. The ready leaves room in the queue and the
+  // here, without an enable, and counted a cycle later. The ready leaves room in the queue and the
   // tag FIFO for the registered request as well.
   assign req_ready    = running && (3'(queued) + 3'(in_valid) < 3'd3) &&
                         (5'(pending_count) + 5'(in_valid) < 5'(DEPTH));
@@ -117,10 +117,8 @@ module nvm_port #(
       in_tag   <= '0;
     end else begin
       in_valid <= req_fire;
-      if (req_fire) begin
-        req_in <= {req_write, req_addr, req_wdata};
-        in_tag <= {req_write, req_tag};
-      end
+      req_in   <= {req_write, req_addr, req_wdata};
+      in_tag   <= {req_write, req_tag};
     end
   end
 
