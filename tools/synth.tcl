@@ -5,7 +5,13 @@ lassign $argv out_dir top sdc params
 set rtl_files [lrange $argv 4 end]
 set pdk $::env(PDK_ROOT)/sky130A/libs.ref
 
-set_thread_count 8
+# Threads from the make call (TOOL_THREADS), eight by default. The netlist is the same at any
+# count.
+if {[info exists ::env(TOOL_THREADS)]} {
+    set_thread_count $::env(TOOL_THREADS)
+} else {
+    set_thread_count 8
+}
 
 # Libraries
 read_liberty $pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -40,7 +46,8 @@ foreach pair $params {
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $out_dir/1_synth_stages
 write_netlist -flat -paths $out_dir/$top.v
 
 # Reports

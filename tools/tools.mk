@@ -3,7 +3,7 @@
 TOOL_THREADS := 8
 
 # Synthesis: $(call synthesize,out_dir,top,sdc,params,rtl_files)
-synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) "$(4)" $(5)
+synthesize = TOOL_THREADS=$(TOOL_THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3) "$(4)" $(5)
 
 # Layout stage: $(call layout,script,log)
 export LAYOUT_HOOK := $(CURDIR)/tools/layout_hook.tcl
