@@ -138,11 +138,17 @@ clean:
 
 # Stages after placement
 include flow/backend.mk
+include tools/equiv.mk
 
 # Landing checks
-.PHONY: ci model
+.PHONY: ci model signoff
 ci:
 	scripts/ci.sh
+
+# Whole sign-off of a variant: every stage to GDS, the hand-off views, the sign-off command and
+# the project's own checks on the routed design
+signoff:
+	scripts/signoff.sh $(VARIANT)
 
 model:
 	$(MAKE) -C model/murphi

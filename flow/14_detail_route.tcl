@@ -18,6 +18,7 @@ write_figures $stage_dir/14_detail_route.rpt [list \
 
 save_stage 14_detail_route
 write_def $stage_dir/14_detail_route.def
+write_verilog $stage_dir/14_detail_route.v
 
 # Parasitics
 # Extraction drops the router's patches from the database in memory, so it runs only after the

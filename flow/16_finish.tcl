@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 # Fill
 # Fill cells only, since decap cells placed after routing can break spacing to the wires.
 filler_placement $fill_cells
+global_connect
 check_placement
 
 # Checks

@@ -21,6 +21,7 @@ proc cell_area {} {
 
 # Buffer trees for rst_n, scan_en and other wide nets
 build_buffer_trees $tree_min_fanout
+global_connect
 
 # Slew and load repair
 estimate_parasitics -placement

@@ -80,3 +80,15 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 
 # The slow session also writes the abstract, the netlist and the constraints.
 $(B)/views/$(TOP).lef $(B)/views/$(TOP).v $(B)/views/$(TOP).sdc: $(B)/views/$(TOP)_slow.lib
+
+# Clock-pin slew of the final layout, one session a corner
+.PHONY: clock-slew clock-slew-bad
+clock-slew: $(B)/clock_slew_slow.rpt $(B)/clock_slew_fast.rpt
+
+# The same check against a limit of 0.1 ns must fail, by counting pins over it.
+clock-slew-bad: $(B)/final.odb
+	CLOCK_CORNER=slow CLOCK_SLEW_TEST_LIMIT=0.1 $(call layout,flow/clock_slew.tcl,$(B)/clock_slew_test.log) > /dev/null; test $$? -eq 1
+	grep -E "clock slew at slow: [1-9][0-9]* clock pins over their limit" $(B)/clock_slew_test.log
+
+$(B)/clock_slew_%.rpt: $(B)/final.odb flow/clock_slew.tcl flow/backend.tcl $(LAYOUT_INPUTS)
+	CLOCK_CORNER=$* $(call layout,flow/clock_slew.tcl,$(B)/clock_slew_$*.log) > /dev/null || (tail -20 $(B)/clock_slew_$*.log; exit 1)

@@ -58,7 +58,8 @@ proc tree_node {net_name items} {
     set master [[ord::get_db] findMaster [lindex $tree_cells [expr {min($level, [llength $tree_cells] - 1)}]]]
     set block [ord::get_db_block]
     incr tree_count
-    set buffer [odb::dbInst_create $block $master "${net_name}_tree_$tree_count"]
+    # A Verilog module has one name space for nets and instances, so the two names differ.
+    set buffer [odb::dbInst_create $block $master "${net_name}_treebuf_$tree_count"]
     set output [odb::dbNet_create $block "${net_name}_tree_$tree_count"]
     [$buffer findITerm X] connect $output
     foreach item $items {

@@ -25,3 +25,5 @@ south_2,trial global route,-4.375,-3569.838,0.458,304834,,south-edge revision of
 ports_1,trial global route,-2.330,-290.948,0.445,208621,,71647 cells synthesized
 ports_1_unfenced,trial global route,-0.440,-7.764,-0.298,143103,,ports_1 netlist without region fences (scratch copy); detailed route of it stopped after 8 iterations at 88038 violations
 fences_1,trial global route,-0.785,-33.309,-0.330,142478,,0.943 mm2 cells; fence-free with engine padding
+fences_2,global route after tree and repair (detailed route stopped at iteration 2),-5.444 (global-route estimate),-10359.8,0.024,209251,201527 at iteration 2,placed: WNS -0.674 TNS -153.236 hold -0.315 util 0.503; after tree -1.017
+fences_3,trial global route,-0.630,-95.252,-0.325,175376,,placed at 41781b6; util 0.501; densities 0.634/0.611/0.599

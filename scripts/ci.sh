@@ -1,11 +1,13 @@
 #!/bin/bash
 # Landing checks: model tests, unit benches, the sign-off subset, the flow at full size through
-# the trial global route, the early sign-off run and the project's own checks.
+# detailed routing, sign-off checks and equivalence on the routed design, the early sign-off run
+# and the project's own checks.
 set -u
 cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
+ci_route_iterations=3
 mkdir -p build/ci
 
 step() {
@@ -28,7 +30,7 @@ step model python3 -m pytest -q tests/test_model.py tests/test_admission.py
 step unit make -f tests/unit/unit.mk unit
 
 # sign-off subset on the RTL
-step signoff_function signoff run signoff/linosa_mee.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step signoff_function signoff run signoff/linosa_mee.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # flow at full size
 step flow make groute
@@ -36,6 +38,17 @@ step placed_timing scripts/pending_gate.py placed_timing -- \
     scripts/check_stage.py --timing build/linosa_mee-base/9_placed_timing.rpt
 step global_route scripts/pending_gate.py global_route -- \
     scripts/check_stage.py --route-log build/linosa_mee-base/10_global_route.log
+# detailed routing, capped at a few iterations, and the checks of the routed design
+# The router's violations, negative slack and anything else the sign-off command finds there
+# fail unless signoff/pending lists them.
+step flow_route make ROUTE_END_ITER=$ci_route_iterations route
+step routed_signoff signoff run signoff/linosa_mee.toml -D layout=14_detail_route \
+    --only placement,macros,grid,routing,constrained,sdc,exceptions,slack --out build/signoff/ci-routed
+step equiv make equiv NETLIST=build/linosa_mee-base/14_detail_route.v
+step equiv_bad make equiv-bad NETLIST=build/linosa_mee-base/14_detail_route.v
+step routed_shares scripts/pending_gate.py check_shares -- \
+    python3 scripts/check_shares.py build/linosa_mee-base/14_detail_route.v
+
 step flow_south make VARIANT=south groute
 step check_floorplan_south scripts/pending_gate.py check_floorplan_south -- \
     python3 scripts/check_floorplan.py --variant south --def build/linosa_mee-south/8_detail_place.def \

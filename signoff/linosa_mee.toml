@@ -5,10 +5,11 @@ patience = 3
 
 [vars]
 variant = "base"
+layout = "final"
 
 [files]
 synth = "build/linosa_mee-$variant/1_synth.v"
-def = "build/linosa_mee-$variant/final.def"
+def = "build/linosa_mee-$variant/$layout.def"
 gds = "build/linosa_mee-$variant/final.gds"
 
 [[mode]]
@@ -19,13 +20,24 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The layout reads copies of the kit's LEFs with a gate area on every input, for antenna repair.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sram_models.sv"]
+lef = "build/linosa_mee-$variant/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 model = ["tb/sram_models.sv"]
+lef = "build/linosa_mee-$variant/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+[[timing.macro_pin]]
+name = ["u_ram_ctrl.*.u_macro/addr0*", "u_ram_ctrl.*.u_macro/addr1*", "u_ram_ctrl.*.u_macro/wmask0*"]
+reason = "the SRAM views limit these pins to 0.04 ns, which no cell of the kit drives; the SDC's 1.5 ns holds instead"
+
+[power]
+macro_mw."sky130_sram_2kbyte_1rw1r_32x512_8" = 8.0
+macro_mw."sky130_sram_1kbyte_1rw1r_8x1024_8" = 8.0
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
