@@ -1552,6 +1552,14 @@ module linosa_mee_tb;
     enqueue(new_xfer(window, 1'b0, window_address(window, base + 3, 4), 3'd0));
     wait_window(window);
 
+    // Partial writes to sixteen blocks back to back, each a read-modify-write of its own block
+    for (int i = 0; i < 16; i++) write_block(window, base + 16 + i, {$urandom, $urandom});
+    cycles(60);
+    for (int i = 0; i < 16; i++) enqueue(new_xfer(window, 1'b1, window_address(window, base + 16 + i, 3), 3'd0, $urandom));
+    wait_window(window);
+    cycles(60);
+    for (int i = 0; i < 32; i++) read_word(window, window_address(window, base + 16 + i / 2, 4 * (i % 2)), x);
+
     // Read-ahead cancelled by a write, after a short INCR read leaves blocks fetched ahead
     for (int i = 0; i < 8; i++) write_block(window, base + 8 + i, {$urandom, $urandom});
     cycles(40);
@@ -2136,6 +2144,27 @@ module linosa_mee_tb;
       wait_windows();
       random_traffic(RAM, 10, 16, 2, 1'b0);
     end
+    // After rst_ring_n alone the core keeps its CONFIG copy until the next CONFIG write. A CAUSE
+    // clear that crosses in between must not bring the ring's reset value (read-ahead on) back.
+    // Blocks 8 and 9 were written long before, so neither is answered from the scheduler.
+    begin
+      Xfer beats[$];
+      int gap;
+      ring_write(REG_CONFIG, 8'h02);
+      ring_cycles(14);
+      ring_reset(2);
+      ring_cycles(14);
+      ring_write(REG_CAUSE, 8'hff);
+      ring_cycles(14);
+      cycles(100);
+      enqueue_burst(RAM, 1'b0, window_address(RAM, 8), 3'd2, INCR4, 4, 0, beats);
+      wait_windows();
+      gap = beats[2].done_edge - beats[1].done_edge;
+      note($sformatf("read-ahead off: second block of the burst %0d cycles after the first", gap));
+      if (gap < 10)
+        fail($sformatf("second block of a burst %0d cycles after the first with read-ahead off", gap));
+    end
+
     ring_write(REG_CONFIG, 8'h03);
     ring_cycles(14);
     wait_windows();
