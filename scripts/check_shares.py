@@ -78,6 +78,9 @@ def check(design):
         connections = cell["connections"]
         directions = cell.get("port_directions", {})
         if not directions:
+            # Taps, fill and decap have supply pins only, which the netlist leaves out
+            if not connections:
+                continue
             sys.exit(f"no pin directions for {kind}: the Liberty file does not cover it")
         if SEQUENTIAL.match(kind) and not CLOCK_GATE.match(kind):
             label = classify_register(clean(cell_name))

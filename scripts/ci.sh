@@ -46,7 +46,7 @@ step routed_signoff signoff run signoff/linosa_mee.toml -D layout=14_detail_rout
     --only placement,macros,grid,routing,constrained,sdc,exceptions,slack --out build/signoff/ci-routed
 step equiv make equiv NETLIST=build/linosa_mee-base/14_detail_route.v
 step equiv_bad make equiv-bad NETLIST=build/linosa_mee-base/14_detail_route.v
-step routed_shares scripts/pending_gate.py check_shares -- \
+step routed_shares scripts/pending_gate.py routed_shares -- \
     python3 scripts/check_shares.py build/linosa_mee-base/14_detail_route.v
 
 step flow_south make VARIANT=south groute
