@@ -436,7 +436,7 @@ Macros take 55% of the core, and the 52% counts the gaps, margins and thin strip
 
 The macros block met1 to met4 completely, so every net between the channel and the band must pass the upper row's three gaps or its end strips, about 485 vertical tracks in all. The first trials, with the upper row facing the channel, had over 1,000 such nets. Turning the upper row to face the band, grouping the RAM controller with the macros it drives and collecting each key beside its own engine brought that to about 700. Only the lower row's ciphertext then crosses the upper row. Each engine folds its pipeline so that the recirculation wire from the last stage to the first is short.
 
-The 30 um strips over the shorter data macros (the check macros are 30 um taller) join the region they face, and the channel height counts them. The latest trial at U = 3 places the regions at 0.626 (channel), 0.654 (band) and 0.615 (strip under the notch) at 51.3% utilization, with the band just over the 65% target, and the trial global route still overflows by about 200,000 tracks (run records "Upper row facing the band" and "Strips over the data macros and key-store grouping"). The floorplan is therefore not confirmed yet.
+The 30 um strips over the shorter data macros (the check macros are 30 um taller) join the region they face, and the channel height counts them. The placer is not fenced into the regions: the pins and macros already pull the NVM path into the channel and the RAM path into the band, and fences cost a third more overflow (run record "Placement without region fences"). The trial of run fences_1 places the regions at 0.619 (channel), 0.639 (band) and 0.557 (strip under the notch) at 50.3% utilization, every one under the target, but the trial global route still overflows by 142,478 tracks. After the clock tree, repair and routing the cell area grows by about 11%, and the routed design of the first full pass stands at 55.9% utilization, with the channel at 0.728 and the band at 0.673. Detailed routing rests at about 117,000 violations, so the floorplan is not confirmed. Run record "Where the routing demand comes from" traces the demand to the block buffers and to the engines' long nets.
 
 Pins
 ~~~~
@@ -577,4 +577,24 @@ The model's own tests cover the cipher against the published vectors, the Hsiao 
 RTL freeze
 ----------
 
-RTL freeze is not declared yet. At freeze the outline is fixed from the first full pass's final cell area and joins the sign-off limits, and coverage joins the regular checks.
+The RTL is frozen at commit a183e71, after the changes that the first layout trials called for (review rows L1 to L3). The first full pass on it (run pass_2) ends with 1.066 mm2 of standard cells, taps and tree and repair buffers included and fill excluded, 13% more than the 0.943 mm2 at placement. From that area the outline rule gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - core
+     - 1.066 / 0.52 + 2.683 = 4.733 mm2
+   * - bounding box
+     - 9/8 x 4.733 = 5.325 mm2
+   * - W
+     - 2670.30 um, the memory rows' minimum (1.3 H would give 2.63 mm)
+   * - H
+     - 1996.48 um
+   * - notch
+     - 890.10 x 666.40 um
+   * - core area, die area
+     - 4.738 mm2, 4.837 mm2 (10.12 um and 10.88 um of margin on each side)
+
+W and H are rounded up to whole sites and rows. The trial outline was 2670.30 x 1925.76 um, so the next pass gains 71 um of height, about 0.19 mm2, for the logic regions. Coverage is part of the regular checks from freeze on. A later RTL change needs a reason from a report, a review or a failing test.

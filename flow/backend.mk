@@ -81,6 +81,10 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 # The slow session also writes the abstract, the netlist and the constraints.
 $(B)/views/$(TOP).lef $(B)/views/$(TOP).v $(B)/views/$(TOP).sdc: $(B)/views/$(TOP)_slow.lib
 
+# Picture of the routed layout
+$(B)/routed.png: $(B)/final.def flow/pictures.tcl
+	PICTURE_STAGE=final PICTURE_FILE=routed.png QT_QPA_PLATFORM=offscreen openroad -no_init -threads 8 -exit flow/pictures.tcl > $(B)/routed_picture.log 2>&1
+
 # Clock-pin slew of the final layout, one session a corner
 .PHONY: clock-slew clock-slew-bad
 clock-slew: $(B)/clock_slew_slow.rpt $(B)/clock_slew_fast.rpt

@@ -27,3 +27,5 @@ ports_1_unfenced,trial global route,-0.440,-7.764,-0.298,143103,,ports_1 netlist
 fences_1,trial global route,-0.785,-33.309,-0.330,142478,,0.943 mm2 cells; fence-free with engine padding
 fences_2,global route after tree and repair (detailed route stopped at iteration 2),-5.444 (global-route estimate),-10359.8,0.024,209251,201527 at iteration 2,placed: WNS -0.674 TNS -153.236 hold -0.315 util 0.503; after tree -1.017
 fences_3,trial global route,-0.630,-95.252,-0.325,175376,,placed at 41781b6; util 0.501; densities 0.634/0.611/0.599
+pass_1,GDS (whole sign-off stopped: netlist unreadable),-2.813 (extracted),-2050.539,0.133,164608 (after tree),116633,RTL a183e71; 1.056 mm2 routed cells; buffer trees named buffer and net alike
+pass_2,GDS and whole sign-off (whole-2),-2.881 (extracted),-2671.773,0.128,165096 (after tree),121963,RTL a183e71 flow e0a06c2; placed WNS -0.392 util 0.499; routed util 0.565 (1.066 mm2)

@@ -222,7 +222,7 @@ def buffered(net, design, pin_net, net_loads):
             master = design["components"][instance]["master"]
             if re.search(r"__(inv|clkinv|clkinvlp|bufinv)_", master):
                 inversion = 1
-            elif re.search(r"__(buf|clkbuf|dlygate)", master):
+            elif re.search(r"__(buf|bufbuf|clkbuf|clkdlybuf|dlygate|dlymetal)", master):
                 inversion = 0
             else:
                 continue

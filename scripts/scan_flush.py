@@ -20,7 +20,7 @@ INSTANCE = re.compile(r"^ (sky130_\w+) (\\\S+ |\S+) \((.*?)\);$", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 ASSIGN = re.compile(r"^ assign (.+?) = (.+?);$", re.M)
 SCAN_IN_WIDTH = re.compile(r"^ input \[(\d+):0\] scan_in;$", re.M)
-BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w+|dlymetal\w+)_\d+$")
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf\w+|dlygate\w+|dlymetal\w+)_\d+$")
 INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 REPORT_LINE = re.compile(r"chain\s+(\d+)\s+(\S+)\s+(\d+) flops\s+first (\S+)\s+last (\S+)")
 

@@ -39,6 +39,23 @@ reason = "the SRAM views limit these pins to 0.04 ns, which no cell of the kit d
 macro_mw."sky130_sram_2kbyte_1rw1r_32x512_8" = 8.0
 macro_mw."sky130_sram_1kbyte_1rw1r_8x1024_8" = 8.0
 
+# Settings and status cross between clk and clk_ring by request and acknowledge handshakes.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_settings.acknowledge", "u_ring.u_settings.request", "u_ring.u_state.acknowledge", "u_ring.u_state.request"]
+reason = "request and acknowledge of the two ring handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_state.held_data", "u_ring.u_settings.held_data"]
+to = ["u_ring.u_state.dst_data", "u_ring.u_settings.dst_data"]
+reason = "held by the source while its request is up; the destination loads it only after the synchronized request"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_ram_hprot", "ahb_nvm_hprot", "ahb_ram_hmastlock", "ahb_nvm_hmastlock"]
+reason = "AHB-Lite protection and lock carry nothing for this slave; the interface specification says they are ignored"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
