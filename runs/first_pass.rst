@@ -81,7 +81,7 @@ each failing check, shortened:
 
 Passing were lock, design, size, placement, equivalence of the final netlist with the synthesized
 one, the supply grid, the bench on the RTL and on both netlists from random starts (gatesim),
-coverage (100% of 960 lines and 469 branches), macros, parasitics, corners, power (270 mW, 106 mW
+coverage (100% of 972 lines and 471 branches), macros, parasitics, corners, power (270 mW, 106 mW
 of it in the SRAMs with 8 mW each added), IR drop (0.09% on each rail, fed over the met5 pin
 shapes, so an estimate), the constraints checks and the goals (11.625 cycles per block times U
 on each channel, read latency 28).
