@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started. Each row is a fault shown with a concrete case. Rows R1 to R10 come from that review, S1 to S5 from a second reading of the plan, P1 to P3 from the protocol models and the first bench runs, and L1 to L3 from the layout trials. Bench runs are those of the top-level testbench.
+The plan was reviewed against the requirements before design work started. Each row is a fault shown with a concrete case. Rows R1 to R10 come from that review, S1 to S5 from a second reading of the plan, P1 to P3 from the protocol models and the first bench runs, and L1 to L6 from the layout trials and the first full pass. Bench runs are those of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,18 @@ The plan was reviewed against the requirements before design work started. Each 
      - major
      - The NVM port registers an accepted request first and queues it a cycle later in a three-entry shifting queue whose head drives the controller. Its ready leaves room for the registered request, so it still takes one request a cycle.
      - Unit bench of the NVM port (full rate and back-pressure), bench run nvm
+   * - L4
+     - The routed base does not route: global-route demand is 76% of the capacity of met1 to met4, the cipher engines' bins reach 1.6 to 1.8 times it, and the router rests at about 120,000 violations (run pass_2). Block buffers hold about 6,000 of the 15,500 registers.
+     - critical
+     - Open. Fewer buffer entries where the admission bound allows, one shared block buffer between port and scheduler, local copies of key shares and mask slices per engine stage, and a squarer engine region are the candidates (run record "Where the routing demand comes from").
+     - signoff/pending rows routing, drc, lvs, slack; CI's routed sign-off subset
+   * - L5
+     - Scan chains stitched by location link neighbouring share registers, so 65 registers on the routed netlist see the other share of a variable through their scan data input.
+     - major
+     - Open. The stitcher must keep two shares of one variable from following each other.
+     - Share separation on the routed netlist (CI, key routed_shares)
+   * - L6
+     - The kit's SRAM LEFs obstruct met3 over the macros only in part, and the router's wires in the gaps touch metal inside the macros (2,991 places in LVS of whole-2).
+     - major
+     - Open. The run-time LEF copies need a met3 obstruction that covers the macro but its pins.
+     - Sign-off lvs
