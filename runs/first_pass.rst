@@ -92,3 +92,9 @@ had no scheme listed. Both are added. The rest follows from the layout not routi
 of the flow also show: the kit's SRAM LEFs leave gaps in the met3 obstruction, which the router
 uses, so wires touch metal inside the macros, and the antenna cure never ran, because the router
 rested first.
+
+Run whole-3 repeated the whole sign-off on the same layout with the configuration of commit
+168db04 (the crossing and unread-input entries added) and with ``--record``. Structure and
+crossings now pass: SIGNOFF OPEN, 21 checks passing, and mutants, routing, antenna, drc, lvs,
+slack, clocks and electrical open, each on the pending list, with the same figures as whole-2.
+It wrote the 19 main figures to ``runs/signoff.csv``, which later whole runs are held to.
