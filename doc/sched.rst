@@ -111,7 +111,7 @@ For an operation on block B, the scheduler looks up the latest entry of B.
      - new ``QUEUED`` entry, merged from the latest entry's shares
      - waits
 
-A waiting operation blocks the queue behind it, so later operations of the same window also wait. When the block read of a ``MERGE`` entry leaves the cipher, the decrypted shares are merged byte by byte with the new bytes (share 0 with share 0, share 1 with share 1) and the entry becomes ``QUEUED``. A read that has waited at least one cycle for exactly that entry is answered in the same cycle from the merge, which keeps a read after a partial write within the read latency bound (27 cycles when the read follows the partial write in the next transfer). A write operation is not accepted in a cycle in which a merge enters the commit queue, because the queue takes one entry per cycle.
+A waiting operation blocks the queue behind it, so later operations of the same window also wait. When the block read of a ``MERGE`` entry leaves the cipher, the decrypted shares are merged byte by byte with the new bytes (share 0 with share 0, share 1 with share 1) and the entry becomes ``QUEUED``. A read that has waited at least one cycle for exactly that entry is answered in the same cycle from the merge, which keeps a read after a partial write within the read latency bound. A write operation is not accepted in a cycle in which a merge enters the commit queue, because the queue takes one entry per cycle.
 
 An operation that needs a new entry waits while the table is full. One that needs a memory read waits while the memory port cannot take it.
 
@@ -129,7 +129,7 @@ On the NVM side reads and write-backs share the request channel in the same way,
 Tags
 ----
 
-Every block in a cipher carries a tag of six bits, the kind (read, merge read or write) and a slot or entry number in a field of four bits. A request to the memory side carries the same tag and the block address, because neither the RAM read data nor an NVM response carry the address that the cipher needs as its tweak. The RAM side keeps that tag for the one cycle until the data return.
+Every block in a cipher carries a tag of six bits, the kind (read, merge read or write) and a slot or entry number in a field of four bits. A request to the memory side carries the same tag and the block address, because neither the RAM read data nor an NVM response carry the address that the cipher needs as its tweak. The RAM side keeps that tag for the two cycles until the data return from the controller's read register, and takes a read only while its two-entry skid buffer can hold every read still on its way.
 
 Read responses
 --------------

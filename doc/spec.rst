@@ -14,7 +14,7 @@ A write on the RAM window goes like this. The bus port (``ahb_port``) takes the 
 
 A lone word, a halfword or a byte cannot be encrypted on its own. The scheduler reads the block, decrypts it, merges the new bytes share by share and encrypts the merged block again. The block is locked against other writes while this runs.
 
-A read goes the other way. The scheduler sends the block address to the RAM controller, the ciphertext comes out of the macro and goes straight into the cipher's entry register, and the decryption leaves the engine in two shares. Nothing unmasks it. The bus port picks the addressed word and drives both shares on ``hrdata``. The check byte is verified beside the data path, and a nonzero syndrome raises the alarm but does not hold up the data.
+A read goes the other way. The scheduler sends the block address to the RAM controller, the ciphertext comes out of the macro into the controller's read register and from there into the cipher's entry register, and the decryption leaves the engine in two shares. Nothing unmasks it. The bus port picks the addressed word and drives both shares on ``hrdata``. The check byte is verified beside the data path, and a nonzero syndrome raises the alarm but does not hold up the data.
 
 The NVM window works the same way with its own engine and key, except that ciphertext goes to and comes from the NVM controller over the valid/ready port instead of the macros. There is no check byte on that side.
 
