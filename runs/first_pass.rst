@@ -98,3 +98,26 @@ Run whole-3 repeated the whole sign-off on the same layout with the configuratio
 crossings now pass: SIGNOFF OPEN, 21 checks passing, and mutants, routing, antenna, drc, lvs,
 slack, clocks and electrical open, each on the pending list, with the same figures as whole-2.
 It wrote the 19 main figures to ``runs/signoff.csv``, which later whole runs are held to.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` in a fresh clone of commit 168db04 with an empty HOME rebuilt everything from
+synthesis and took 58 minutes. The layout was the same as pass_2 to the last figure, and the
+sign-off figures equal those of whole-3. Steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - layout (``make gds views``)
+     - GDS written; the views are refused on a layout with 20,601 route faults, as designed
+   * - sign-off
+     - SIGNOFF FAIL: 20 checks pass, the listed ones are open, and record fails because that commit did not have ``runs/signoff.csv`` yet (e4bacf0 adds it)
+   * - floorplan on the routed design
+     - fails: utilization 0.565, channel 0.735, band 0.678
+   * - share separation on the routed netlist
+     - fails: 65 registers, through scan data pins
+   * - scan flush, four-state reset, clock-pin slew, equivalence with the RTL
+     - pass
