@@ -125,8 +125,8 @@ The plan was reviewed against the requirements before design work started. Each 
    * - L5
      - Scan chains stitched by location link neighbouring share registers, so 65 registers on the routed netlist see the other share of a variable through their scan data input.
      - major
-     - Open. The stitcher must keep two shares of one variable from following each other.
-     - Share separation on the routed netlist (CI, key routed_shares)
+     - The stitcher labels every register with its variable and share, as the check does, and moves a register along its chain wherever the register before it holds the other share of a variable in its data cone (66 neighbours on the a183e71 netlist).
+     - Share separation on the placed and the routed netlist (CI)
    * - L6
      - The kit's SRAM LEFs obstruct met3 over the macros only in part, and the router's wires in the gaps touch metal inside the macros (2,991 places in LVS of whole-2).
      - major

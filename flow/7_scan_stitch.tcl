@@ -81,6 +81,116 @@ dict for {domain flops} $domains {
     }
 }
 
+# Share labels
+# A register that holds one share of a masked variable is labelled with the variable and the
+# share, as the share-separation check names them. A chain must not feed such a register's
+# share into the scan data pin of a register whose data cone holds the other share.
+proc share_label {name} {
+    set name [string map {\\ ""} $name]
+    regsub {\$_[A-Z0-9_]+_$} $name "" name
+    if {[regexp {(^|\.)u_unmask\.hold_s[01]} $name]} {
+        return ""
+    }
+    if {[regexp -indices {_s[01](?=[\[.$]|$)|share[01]} $name whole]} {
+        set share [string index $name [lindex $whole 1]]
+        set variable [string replace $name [lindex $whole 0] [lindex $whole 1] "#"]
+        return [list $variable $share]
+    }
+    return ""
+}
+
+proc is_register {inst} {
+    return [expr {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"}]
+}
+
+# Labels in the cone of a net, back to registers and ports
+proc cone_labels {net} {
+    global cone_cache
+    if {[info exists cone_cache($net)]} {
+        return $cone_cache($net)
+    }
+    set cone_cache($net) {}
+    set labels {}
+    foreach bterm [$net getBTerms] {
+        if {[regexp {^ahb_(ram|nvm)_hwdata\[(\d+)\]$} [$bterm getName] -> window bit]} {
+            lappend labels [list "ahb_${window}_hwdata\[[expr {$bit % 32}]\]" [expr {$bit / 32}]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        if {[is_register $driver]} {
+            set label [share_label [$driver getName]]
+            if {$label ne ""} {
+                lappend labels $label
+            }
+            continue
+        }
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+                lappend labels {*}[cone_labels [$input getNet]]
+            }
+        }
+    }
+    set labels [lsort -unique $labels]
+    set cone_cache($net) $labels
+    return $labels
+}
+
+proc data_labels {flop} {
+    set labels {}
+    foreach pin {D DE} {
+        set iterm [$flop findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend labels {*}[cone_labels [$iterm getNet]]
+        }
+    }
+    return [lsort -unique $labels]
+}
+
+# Whether the scan data of prev into next would join two shares
+proc joins {prev next} {
+    global flop_label flop_cone
+    set label $flop_label($prev)
+    if {$label eq ""} {
+        return 0
+    }
+    set other [list [lindex $label 0] [expr {1 - [lindex $label 1]}]]
+    return [expr {[lsearch -exact $flop_cone($next) $other] >= 0}]
+}
+
+# Moves registers within a chain so that no neighbour joins two shares
+proc separate_shares {chain} {
+    set count [llength $chain]
+    for {set i 1} {$i < $count} {incr i} {
+        if {![joins [lindex $chain [expr {$i - 1}]] [lindex $chain $i]]} {
+            continue
+        }
+        set moved 0
+        for {set j [expr {$i + 1}]} {$j < $count && $j < $i + 64} {incr j} {
+            set candidate [lindex $chain $j]
+            set trial [lreplace [lreplace $chain $j $j [lindex $chain $i]] $i $i $candidate]
+            set ok 1
+            foreach k [list $i [expr {$i + 1}] $j [expr {$j + 1}]] {
+                if {$k > 0 && $k < $count && [joins [lindex $trial [expr {$k - 1}]] [lindex $trial $k]]} {
+                    set ok 0
+                }
+            }
+            if {$ok} {
+                set chain $trial
+                set moved 1
+                break
+            }
+        }
+        if {!$moved} {
+            error "chain: no place for [[lindex $chain $i] getName] away from the other share"
+        }
+    }
+    return $chain
+}
+
 # Chains: the core domain is cut into strips of equal count from west to east
 set core_flops [lsort -integer -index 1 [lmap flop [dict get $domains {clk rise}] { list $flop {*}[centre $flop] }]]
 set core_chains [expr {$chain_count - 1}]
@@ -91,6 +201,25 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     lappend chains [safe_end [loop_order [lmap entry [lrange $core_flops $first $last] { lindex $entry 0 }]]]
 }
 set chains [linsert $chains $ring_chain [safe_end [loop_order [dict get $domains {clk_ring rise}]]]]
+
+# Share separation along the chains
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+        set flop_label($inst) [share_label [$inst getName]]
+        set flop_cone($inst) [data_labels $inst]
+    }
+}
+set separated {}
+set joined 0
+foreach chain $chains {
+    set count [llength $chain]
+    for {set i 1} {$i < $count} {incr i} {
+        incr joined [joins [lindex $chain [expr {$i - 1}]] [lindex $chain $i]]
+    }
+    lappend separated [safe_end [separate_shares $chain]]
+}
+set chains $separated
+puts "scan chains: $joined neighbours that joined two shares, moved apart"
 
 # Drops a net that drives nothing any more, with the cells that only fed it.
 proc drop_dead {net} {

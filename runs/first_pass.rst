@@ -121,3 +121,14 @@ sign-off figures equal those of whole-3. Steps:
      - fails: 65 registers, through scan data pins
    * - scan flush, four-state reset, clock-pin slew, equivalence with the RTL
      - pass
+
+Scan chains kept off the other share
+------------------------------------
+
+After this pass the stitcher labels every register with its variable and share, as the share
+check does, and walks each chain: where the register before a flop holds one share of a variable
+whose other share is in that flop's data cone, the flop trades places with the nearest later
+one that joins nothing. On the a183e71 netlist it moved 66 neighbours apart, and the placed
+netlist then has no joined cone (15,217 registers checked, scratch run of the committed stitching
+at the pass_2 placement). That placement keeps its targets: setup -0.475 ns, densities 0.634,
+0.611 and 0.516, floorplan check and scan flush of all 16 chains pass.
