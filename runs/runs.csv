@@ -30,3 +30,5 @@ fences_3,trial global route,-0.630,-95.252,-0.325,175376,,placed at 41781b6; uti
 pass_1,GDS (whole sign-off stopped: netlist unreadable),-2.813 (extracted),-2050.539,0.133,164608 (after tree),116633,RTL a183e71; 1.056 mm2 routed cells; buffer trees named buffer and net alike
 pass_2,GDS and whole sign-off (whole-2),-2.881 (extracted),-2671.773,0.128,165096 (after tree),121963,RTL a183e71 flow e0a06c2; placed WNS -0.392 util 0.499; routed util 0.565 (1.066 mm2)
 south_3,trial global route,-0.683,-36.768,-0.429,256341,,south-edge revision of the a183e71 netlist without fences (CI run of b4edd3f); densities 0.700/0.687/0.812 util 0.545
+stitch_1,detailed route (CI: three iterations),-0.475 (placed),-4.658 (placed),-0.295 (placed),155565,226013,landing check of ba8459f: share-aware scan stitching; routed netlist has no joined share cone (15644 registers)
+south_4,trial global route,-0.742,-63.894,-0.285,246837,,south-edge revision in the landing check of ba8459f; densities 0.698/0.686/0.821 util 0.544
