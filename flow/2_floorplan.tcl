@@ -1,6 +1,5 @@
 # Outline, macros, pins and blockages
 source [file join [file dirname [info script]] load.tcl]
-source [file join [file dirname [info script]] unit_groups.tcl]
 
 load_libraries
 read_verilog $stage_dir/1_synth.v
@@ -16,8 +15,6 @@ set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
 
 # Cell area, with every flop counted as its scan twin
 set cell_area 0.0
-set channel_cell_area 0.0
-set band_cell_area 0.0
 set macro_area 0.0
 set flops 0
 foreach inst [$block getInsts] {
@@ -34,17 +31,14 @@ foreach inst [$block getInsts] {
         incr flops
     }
     set cell_area [expr {$cell_area + $area}]
-    switch [unit_side [$inst getName]] {
-        channel { set channel_cell_area [expr {$channel_cell_area + $area}] }
-        band { set band_cell_area [expr {$band_cell_area + $area}] }
-    }
 }
-set channel_share [expr {$channel_cell_area / ($channel_cell_area + $band_cell_area)}]
 
 # Outline from area
-# The notch takes notch_fraction squared of the bounding box, which is 1/9 for a third.
-set trial_cell_area [expr {$cell_area * $trial_area_growth}]
-set core_area [expr {$trial_cell_area / $target_utilization + $macro_area}]
+# The outline follows the final cell area of the first full pass, not this netlist's, since
+# taps, trees and repair add about 13% after placement. The notch takes notch_fraction squared
+# of the bounding box, which is 1/9 for a third.
+set outline_cell_area [expr {$frozen_cell_area * 1e6}]
+set core_area [expr {$outline_cell_area / $target_utilization + $macro_area}]
 set box_area [expr {$core_area / (1.0 - $notch_fraction * $notch_fraction)}]
 set height [expr {sqrt($box_area / $aspect_ratio)}]
 set width [expr {$aspect_ratio * $height}]
@@ -62,32 +56,19 @@ if {$width < $min_row_width} {
     set height [expr {$box_area / $width}]
     set width_source "memory rows"
 }
-# Channel height
-# The channel and the region above the upper row (band and strip under the notch) share the
-# placeable height. Raising the upper row by d gives the channel W x d and takes the same from
-# the band, whose strip under the notch spans the rest of the width. Both end at the same density
-# when the channel's free area is channel_share of the placeable area P:
-#   P = W (H - lower_y - 2 tall - 3 halo) - notch - bank 3 block + 2 S
-#   channel = (channel_share x P - S) / W + 2 halo
-# S is the strip over the shorter data macros of each row, which joins the region they face.
-# H may then grow for the band or the strip, which changes P, so this is repeated.
+# Pin channel and band
+# The rows stand one pin channel apart, and all logic goes above the upper row. The channel
+# carries the lower row's port 0 wires, since the macros block met1 to met4 and a net between
+# the rows and the band must pass one of the upper row's gaps. H grows if the band or the
+# strip under the notch would be too short.
 set lower_y [expr {ceil($lower_row_offset / $row_height) * $row_height}]
-set bank3_block_width [expr {2 * $data_width + $bank3_spacing + 2 * $macro_halo}]
-set short_strip [expr {($tall - $data_height) * ($width - $edge_margin - $check_width - $macro_halo)}]
-for {set pass 0} {$pass < 4} {incr pass} {
-    set notch_area [expr {$width * $notch_fraction * $height * $notch_fraction}]
-    set bank3_block [expr {$bank3_block_width * ($north_margin + $data_height + $macro_halo)}]
-    set placeable [expr {$width * ($height - $lower_y - 2 * $tall - 3 * $macro_halo) - $notch_area - $bank3_block + 2 * $short_strip}]
-    set channel_height [expr {max($min_channel_height, ($channel_share * $placeable - $short_strip) / $width + 2 * $macro_halo)}]
-    set upper_y [expr {ceil(($lower_y + $tall + $channel_height) / $row_height) * $row_height}]
-    set upper_top [expr {$upper_y + $tall}]
-    set band_need [expr {$upper_top + $min_band_height + $data_height + $north_margin}]
-    set strip_need [expr {($upper_top + $min_notch_strip) / (1.0 - $notch_fraction)}]
-    if {$height >= max($band_need, $strip_need)} {
-        break
-    }
+set upper_y [expr {ceil(($lower_y + $tall + $pin_channel_height) / $row_height) * $row_height}]
+set upper_top [expr {$upper_y + $tall}]
+set band_need [expr {$upper_top + $min_band_height + $data_height + $north_margin}]
+set strip_need [expr {($upper_top + $min_notch_strip) / (1.0 - $notch_fraction)}]
+if {$height < max($band_need, $strip_need)} {
     set height [expr {max($band_need, $strip_need)}]
-    set height_source "macro columns"
+    set height_source "band"
 }
 
 set width [expr {ceil($width / $site_width) * $site_width}]
@@ -225,13 +206,16 @@ proc block_row {insts bottom} {
     }
 }
 
+# The rows are blocked with their halos and gaps. The pin channel and the strip along the south
+# edge keep their rows, but global placement may not use them, so they take only the buffers
+# that repair puts on wires across the rows. A cell of logic there would
+# add wires through the upper row's gaps, since everything it talks to lies above the row.
 lassign [row_span $lower_insts] y0 y1
-set lower_top $y1
-block_row $lower_insts $core_y0
+block_row $lower_insts [expr {$y0 - $macro_halo}]
 lassign [row_span $upper_insts] y0 y1
 set upper_bottom $y0
 set upper_top $y1
-block_row $upper_insts [expr {$y0 - $macro_halo}]
+block_row $upper_insts [expr {$upper_bottom - $macro_halo}]
 lassign [row_span $north_insts] y0 y1
 set north_bottom $y0
 set north_west [microns [[[lindex $north_insts 0] getBBox] xMin]]
@@ -387,14 +371,13 @@ if {$variant eq "south"} {
         error "no pins read from the base"
     }
 } else {
-    set channel_low [expr {$lower_top + $macro_halo}]
-    set channel_high [expr {$upper_bottom - $macro_halo}]
-    if {$channel_low - $die_y0 < $pin_edge_keepout} {
-        error "the memory channel starts within $pin_edge_keepout um of the south edge"
-    }
-    place_group [ports_like {ahb_nvm_*}] west 0 $channel_low $channel_high
-    place_group [ports_like {nvm_*}] east $die_x1 $channel_low $channel_high
-    place_group [concat [ports_like {clk rst_n}] [ports_like {ahb_ram_*}]] west 0 [expr {$upper_top + $macro_halo}] [expr {$die_y1 - $pin_edge_keepout}]
+    # The NVM window takes the lower half of the band's west edge, the RAM window the upper.
+    set band_low [expr {$upper_top + $macro_halo}]
+    set band_high [expr {$die_y1 - $pin_edge_keepout}]
+    set band_middle [expr {($band_low + $band_high) / 2}]
+    place_group [ports_like {ahb_nvm_*}] west 0 $band_low $band_middle
+    place_group [concat [ports_like {clk rst_n}] [ports_like {ahb_ram_*}]] west 0 $band_middle $band_high
+    place_group [ports_like {nvm_*}] east $die_x1 $band_low $die_notch_y
     place_group [ports_like {ent_*}] notch_south $die_notch_y $die_notch_x $die_x1
     place_group [ports_like {alarm_*}] notch_west $die_notch_x $die_notch_y $die_y1
 }
@@ -417,7 +400,7 @@ set report [open $stage_dir/floorplan.rpt w]
 foreach {label value} [list \
     "flops counted as scan flops" $flops \
     "cell area, scan-swapped (um2)" [format %.0f $cell_area] \
-    "trial cell area, +15% (um2)" [format %.0f $trial_cell_area] \
+    "cell area for the outline (um2)" [format %.0f $outline_cell_area] \
     "macro area (um2)" [format %.0f $macro_area] \
     "width W (um)" [format %.2f $width] \
     "height H (um)" [format %.2f $height] \
@@ -426,10 +409,9 @@ foreach {label value} [list \
     "notch (um)" [format "%.2f x %.2f" $notch_width $notch_height] \
     "core area (mm2)" [format %.4f [expr {$core_area / 1e6}]] \
     "die area (mm2)" [format %.4f [expr {($die_x1 * ($die_y1 - $die_y0) - ($die_x1 - $die_notch_x) * ($die_y1 - $die_notch_y)) / 1e6}]] \
-    "trial utilization" [format %.3f [expr {$trial_cell_area / $free_area}]] \
+    "utilization at that area" [format %.3f [expr {$outline_cell_area / $free_area}]] \
     "row gap (um)" [format %.2f $row_gap] \
-    "channel cell share" [format %.3f $channel_share] \
-    "channel height (um)" [format %.2f [expr {$upper_y - $lower_y - $tall}]]] {
+    "pin channel height (um)" [format %.2f [expr {$upper_y - $lower_y - $tall}]]] {
     puts [format "%-32s %s" $label $value]
     puts $report [format "%-32s %s" $label $value]
 }

@@ -18,21 +18,21 @@ set xs [lsort -real -unique $xs]
 set ys [lsort -real -unique $ys]
 set core_x0 [expr {[lindex $xs 0] + $die_margin_x}]
 set core_x1 [expr {[lindex $xs end] - $die_margin_x}]
+set core_y0 [expr {[lindex $ys 0] + $die_margin_y}]
 set core_y1 [expr {[lindex $ys end] - $die_margin_y}]
 set notch_x [expr {[lindex $xs 1] - $die_margin_x}]
 set notch_y [expr {[lindex $ys 1] - $die_margin_y}]
 
 # Memory rows
-set lower_insts [lmap name $lower_row { find_macro $name }]
 set upper_insts [lmap name $upper_row { find_macro $name }]
 
 # Gap mouths
-# Soft blockages in front of every gap and row end keep the placer from filling the openings
-# that the ciphertext and the south pins route through. They are taken out again after global
-# placement, so buffers and legalization may still use the space. Each mouth starts at the
-# nearer face of the two macros beside its opening.
+# Soft blockages in front of the upper row's gaps and row ends keep the placer from filling the
+# openings that the lower row's wires and the south pins route through. They are taken out
+# again after global placement, so buffers and legalization may still use the space. Each mouth
+# starts at the nearer face of the two macros beside its opening.
 set mouths {}
-foreach {insts side depth_sign} [list $lower_insts yMax 1 $upper_insts yMin -1 $upper_insts yMax 1] {
+foreach {insts side depth_sign} [list $upper_insts yMax 1] {
     set first [lindex $insts 0]
     set last [lindex $insts end]
     set openings [list [list $core_x0 [microns [[$first getBBox] xMin]] [microns [[$first getBBox] $side]]]]
@@ -55,10 +55,24 @@ foreach {insts side depth_sign} [list $lower_insts yMax 1 $upper_insts yMin -1 $
 }
 puts "gap mouths: [llength $mouths] soft blockages"
 
-pad_engines
-global_placement -density $place_density
+# Below the upper row
+# Only buffers on wires across the rows may go below the upper row. A hard blockage keeps the
+# logic out of the pin channel and the south strip until detailed placement has legalized it,
+# and that stage takes it out again. A soft one was not enough, since the
+# legalizer moved cells from the upper row's macros into the channel.
+set upper_bottom [tcl::mathfunc::min {*}[lmap inst $upper_insts { microns [[$inst getBBox] yMin] }]]
+odb::dbBlockage_create $block [dbu $core_x0] [dbu $core_y0] [dbu $core_x1] [dbu $upper_bottom]
 
-foreach blockage $mouths {
+# Strip under the notch
+# The NVM pins pull the NVM controller and half of the NVM window's bus port and scheduler under
+# the notch, which ended at 0.656. A partial blockage over the strip evens it out with the band.
+set upper_top [tcl::mathfunc::max {*}[lmap inst $upper_insts { microns [[$inst getBBox] yMax] }]]
+set strip [create_blockage -region [list $notch_x $upper_top $core_x1 $notch_y] -max_density $strip_max_density]
+
+pad_engines
+global_placement -timing_driven -density $place_density
+
+foreach blockage [concat $mouths [list $strip]] {
     odb::dbBlockage_destroy $blockage
 }
 

@@ -55,6 +55,23 @@ if {[catch {repair_timing -setup -skip_pin_swap -max_utilization $limit} message
     puts "timing repair stopped at its area limit"
 }
 detailed_placement
+
+# Rows below the upper row
+# The blockage that global placement put over the pin channel and the south strip goes, so that
+# later repair can buffer the wires across the rows there.
+set upper_bottom 1e9
+foreach name $upper_row {
+    set upper_bottom [expr {min($upper_bottom, [[[find_macro $name] getBBox] yMin])}]
+}
+set die [$block getDieArea]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box yMax] == $upper_bottom && [$box xMax] - [$box xMin] > [$die dx] / 2} {
+        odb::dbBlockage_destroy $blockage
+        puts "rows below the upper row opened for buffers"
+    }
+}
+
 check_placement
 puts [format "timing repair: cell area %.0f to %.0f um2 (%+.1f%%)" $area_before [cell_area] [expr {100.0 * ([cell_area] / $area_before - 1)}]]
 

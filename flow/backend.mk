@@ -19,12 +19,10 @@ final: $(B)/final.odb
 gds: $(B)/final.gds
 views: $(VIEW_FILES)
 
-# SRAM abstracts with antenna gate areas
-# The kit's LEFs give no antenna values, so the router would count nets into the macros as
-# safe. Every input gets 0.06 um2 of gate in the copy.
-$(B)/lef/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
+# SRAM abstracts with antenna gate areas and met3 closed
+$(B)/lef/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef flow/sram_abstract.py
 	@mkdir -p $(@D)
-	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	python3 flow/sram_abstract.py $< $@
 
 # Stages: $(call backend_stage,name,output,previous)
 define backend_stage

@@ -8,7 +8,8 @@ set macro_parent u_ram_ctrl
 
 # Outline
 set target_utilization 0.52
-set trial_area_growth 1.15
+# Final cell area of the first full pass, which fixes the outline from RTL freeze on (mm2)
+set frozen_cell_area 1.066
 set aspect_ratio 1.3
 set notch_fraction 0.3333333
 set die_margin_x 10.12
@@ -20,7 +21,7 @@ set min_notch_strip 60
 # Macros
 set edge_margin 20
 set lower_row_offset 20
-set min_channel_height 200
+set pin_channel_height 40
 set bank3_west 320
 set bank3_spacing 60
 set north_margin 20
@@ -30,14 +31,6 @@ set north_row {u_bank3_lo u_bank3_hi}
 set upper_row_orient MX
 set macro_halo 10
 set narrow_space 30
-
-# Units by region
-# The NVM path serves the memory channel and the RAM path the band and the strip under the
-# notch. The channel is sized from these shares of the cell area. The placer is not fenced by
-# them, since exclusive regions cost a third more global-route overflow and 2 ns of slack
-# (runs/place_fences.rst), and the pins and macros already pull each path to its region.
-set channel_units {u_keystore.nvm_* u_nvm_port.* u_sched.u_nvm.* u_sched.nvm_* u_nvm_cipher.* u_nvm_maskgen.* u_nvm_port_ctrl.*}
-set band_units {u_ram_port.* u_sched.u_ram.* u_sched.ram_* u_sched.skid_* u_ram_cipher.* u_ram_maskgen.* u_keystore.ram_* u_keystore.load_* u_keystore.drain_* u_keystore.key_ok* u_entropy.* u_ring.* u_ram_ctrl.*}
 
 # Pins
 set pin_edge_keepout 100
@@ -63,6 +56,7 @@ set ring_chain 15
 # Placement
 set place_density 0.60
 set engine_padding 1
+set strip_max_density 80
 set mouth_depth 40
 set mouth_overhang 15
 

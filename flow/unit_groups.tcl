@@ -1,20 +1,3 @@
-# Units by the region they serve, for sizing the memory channel
-
-proc unit_side {name} {
-    global channel_units band_units
-    foreach pattern $channel_units {
-        if {[string match $pattern $name]} {
-            return channel
-        }
-    }
-    foreach pattern $band_units {
-        if {[string match $pattern $name]} {
-            return band
-        }
-    }
-    return shared
-}
-
 # Spare sites beside every cell of the cipher engines and their mask generators, which need
 # the most wire for their area
 proc pad_engines {} {

@@ -27,6 +27,8 @@ SIGNAL_LAYERS = {"li1", "met1", "met2", "met3", "met4"}
 PIN_LAYERS = {"met2", "met3"}
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO"}
 EXCLUDED_MASTERS = ("sky130_fd_sc_hd__fill", "sky130_fd_sc_hd__decap", "sky130_ef_sc_hd__decap")
+BELOW_ROW_MASTERS = tuple("sky130_fd_sc_hd__" + kind for kind in (
+    "buf", "clkbuf", "inv", "clkinv", "dlygate", "clkdlybuf", "tapvpwrvgnd", "diode", "conb"))
 CELL_LEF = "platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"
 SRAM_LEF = "sky130A/libs.ref/sky130_sram_macros/lef"
 
@@ -410,7 +412,7 @@ def main():
         box = bbox(data, sizes)
         area = (box[2] - box[0]) * (box[3] - box[1])
         cell_area += area
-        centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, area))
+        centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, area, data["master"]))
         for macro, mbox in boxes.items():
             if box[0] < mbox[2] + halo and box[2] > mbox[0] - halo and box[1] < mbox[3] + halo and box[3] > mbox[1] - halo:
                 check.require(False, "cell %s lies in the keep-out of %s" % (name, macro))
@@ -435,21 +437,23 @@ def main():
     free &= ~((grid_x > core_notch_x) & (grid_y > core_notch_y))
     for x0, y0, x1, y1 in list(boxes.values()) + design["blockages"]:
         free &= ~((grid_x > x0) & (grid_x < x1) & (grid_y > y0) & (grid_y < y1))
-    lower_top = max(boxes[name][3] for name in rows["lower_row"])
     upper_bottom = min(boxes[name][1] for name in rows["upper_row"])
     upper_top = max(boxes[name][3] for name in rows["upper_row"])
-    # The regions start at the shorter macros of each row, whose strips join the region they face.
-    lower_short_top = min(boxes[name][3] for name in rows["lower_row"])
+    # Below the upper row only taps, buffers of wires across the rows and the ties of the lower
+    # row's unused port may stand, and the strips over the upper row's shorter macros join the band.
+    below = [master for x, y, area, master in centres if y < upper_bottom]
+    logic = [master for master in below if not master.startswith(BELOW_ROW_MASTERS)]
+    check.figure("buffers, ties and taps below the upper row", len(below) - len(logic))
+    check.require(not logic, "%d cells other than buffers lie below the upper row (%s)" % (len(logic), ", ".join(sorted(set(logic))[:5])))
     upper_short_top = min(boxes[name][3] for name in rows["upper_row"])
     regions = {
-        "memory channel": (core_x0, lower_short_top, core_x1, upper_bottom),
         "logic band": (core_x0, upper_short_top, core_notch_x, core_y1),
         "strip under the notch": (core_notch_x, upper_short_top, core_x1, core_notch_y),
     }
     for label, (x0, y0, x1, y1) in regions.items():
         inside = (grid_x > x0) & (grid_x < x1) & (grid_y > y0) & (grid_y < y1)
         free_area = float(np.count_nonzero(free & inside)) * step * step
-        used = sum(area for x, y, area in centres if x0 < x < x1 and y0 < y < y1)
+        used = sum(area for x, y, area, _ in centres if x0 < x < x1 and y0 < y < y1)
         density = used / free_area if free_area else float("inf")
         check.figure("density, %s" % label, "%.3f (%.0f of %.0f um2)" % (density, used, free_area))
         check.require(density <= settings["max_region_density"], "%s density %.3f is above %.2f" % (label, density, settings["max_region_density"]))
@@ -482,10 +486,8 @@ def main():
         check.require(pin["layer"] in PIN_LAYERS, "pin %s is on %s" % (name, pin["layer"]))
         if side in ("west", "east"):
             check.require(y - die_y0 >= settings["pin_edge_keepout"], "pin %s is within %d um of the south edge" % (name, settings["pin_edge_keepout"]))
-        if fnmatch_name("ahb_ram_*", name):
+        if side in ("west", "east"):
             check.require(y > upper_top, "pin %s is below the logic band" % name)
-        if fnmatch_name("ahb_nvm_*", name) or fnmatch_name("nvm_*", name):
-            check.require(lower_top < y < upper_bottom, "pin %s is outside the memory channel" % name)
     for side in sorted(side_counts):
         check.figure("pins, %s" % side, side_counts[side])
 
