@@ -172,6 +172,18 @@ foreach inst $north_insts {
     set x [expr {ceil(($x + $data_width + $bank3_spacing) / $site_width) * $site_width}]
 }
 
+# Met3 keep-outs along the macros' top and bottom edges
+# The abstracts close met3 up to those edges, and the router ran met3 wires closer to them than
+# the spacing rule allows (1,376 faults in sign-off's routing check), so a strip of met3 outside
+# each edge is blocked.
+set met3 [[ord::get_db_tech] findLayer met3]
+foreach inst [concat $lower_insts $upper_insts $north_insts] {
+    set box [$inst getBBox]
+    set keepout [dbu $macro_met3_keepout]
+    odb::dbObstruction_create $block $met3 [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $keepout}]
+    odb::dbObstruction_create $block $met3 [$box xMin] [expr {[$box yMin] - $keepout}] [$box xMax] [$box yMin]
+}
+
 # Placement blockages
 # Each macro row is blocked from edge to edge, gaps and halos included, so that no short row
 # is left beside a macro without a tap.

@@ -30,6 +30,7 @@ set upper_row {u_bank1_hi u_bank2_lo u_bank2_hi u_check23}
 set north_row {u_bank3_lo u_bank3_hi}
 set upper_row_orient MX
 set macro_halo 10
+set macro_met3_keepout 0.5
 set narrow_space 30
 
 # Pins
