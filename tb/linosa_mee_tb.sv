@@ -897,9 +897,27 @@ module linosa_mee_tb;
   bit [3:0] cause_clear_pending = 4'b0000;
   bit [3:0] last_cause = 4'b0000;
 
+  // Changes of alarm_cause, for the age of what the ring reads
+  realtime  cause_times[$];
+  bit [3:0] cause_values[$];
+
+  // Every value that alarm_cause held within the last span
+  function automatic bit [15:0] causes_within(realtime span);
+    bit [15:0] seen = '0;
+    for (int i = cause_values.size() - 1; i >= 0; i--) begin
+      seen[cause_values[i]] = 1'b1;
+      if (cause_times[i] <= $realtime - span) break;
+    end
+    return seen;
+  endfunction
+
   function automatic void alarm_sample();
     bit [3:0] rising;
     bit [3:0] falling;
+    if (cause_values.size() == 0 || cause_values[$] != alarm_cause) begin
+      cause_times.push_back($realtime);
+      cause_values.push_back(alarm_cause);
+    end
     if (alarm_fault !== |alarm_cause)
       fail($sformatf("alarm_fault %0b with alarm_cause %04b", alarm_fault, alarm_cause));
     if (alarm_cause[3]) fail("reserved alarm cause bit 3 set");
@@ -1701,6 +1719,50 @@ module linosa_mee_tb;
     random_traffic(NVM, 20, 40, 3, 1'b0);
   endtask
 
+  // A long rst_ring_n while the core raises an alarm. The word that was crossing when the reset
+  // came is older than the read bound when it ends, so STATUS and CAUSE must read 0x00 until a
+  // fresh word has crossed, and never the state from before the alarm.
+  task automatic stale_word_after_ring_reset();
+    Xfer x;
+    int tags[$];
+    // The read bound is 12 clk_ring cycles. One more is allowed for the node's output register.
+    realtime bound = 13 * ring_period_ns;
+
+    write_block(RAM, 50, {$urandom, $urandom});
+    cycles(40);
+    alarm_allowed = 4'b0001;
+    assert_ring_reset();
+    ring_cycles(4);
+    tb_pkg::flip_check_bit = 6;
+    read_word(RAM, window_address(RAM, 50, 4), x);
+    wait_cause(0);
+    ring_cycles(20);
+    release_ring_reset();
+
+    // Reads back to back from the second cycle after the release
+    ring_queue.push_back('{sof: 1'b0, data: 8'($urandom), tag: 0});
+    for (int i = 0; i < 8; i++)
+      tags.push_back(ring_push(1'b0, RING_NODE, i < 6 ? REG_STATUS : REG_CAUSE, 8'($urandom), 0));
+    foreach (tags[i]) begin
+      int state;
+      bit [7:0] value;
+      bit [15:0] recent;
+      ring_wait(tags[i], state, value);
+      recent = causes_within(bound);
+      if (state != 1 || value == 8'h00) continue;
+      if (i < 6 && value[2:0] != 3'b111)
+        fail($sformatf("STATUS reads 0x%02h after rst_ring_n, without READY and both keys", value));
+      if (i < 6 && !(value[3] ? |recent[15:1] : recent[0]))
+        fail($sformatf("STATUS reads 0x%02h after rst_ring_n, older than the read bound", value));
+      if (i >= 6 && !recent[value[3:0]])
+        fail($sformatf("CAUSE reads 0x%02h after rst_ring_n, older than the read bound", value));
+    end
+
+    ring_expect(REG_CAUSE, 8'h0f, 8'h01, "CAUSE after the alarm under rst_ring_n", 20);
+    clear_causes(4'b0001);
+    alarm_allowed = 4'b0000;
+  endtask
+
   task automatic run_resets_ring();
     bit [7:0] value;
     start_up();
@@ -1734,6 +1796,7 @@ module linosa_mee_tb;
     join
     wait_windows();
     ring_expect(REG_STATUS, 8'h0f, 8'h07, "core state kept over rst_ring_n", 40);
+    stale_word_after_ring_reset();
     random_traffic(RAM, 30, 40, 3, 1'b0);
     random_traffic(NVM, 20, 40, 3, 1'b0);
   endtask
@@ -2025,6 +2088,14 @@ module linosa_mee_tb;
     nvm_latency_max = 25;
     random_traffic(NVM, 80, 48, 3, 1'b0);
     wait_nvm_quiet();
+
+    // The same back-pressure with clock gating off, which must change no function
+    ring_write(REG_CONFIG, 8'h01);
+    ring_cycles(14);
+    random_traffic(NVM, 120, 512, 2, 1'b0);
+    wait_nvm_quiet();
+    ring_write(REG_CONFIG, 8'h03);
+    ring_cycles(14);
     nvm_ready_percent = 80;
     nvm_response_percent = 90;
     nvm_latency_min = 2;
