@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started. Each row is a fault shown with a concrete case. Rows R1 to R10 come from that review, S1 to S5 from a second reading of the plan, P1 to P3 from the protocol models and the first bench runs, and L1 to L6 from the layout trials and the first full pass. Bench runs are those of the top-level testbench.
+The plan was reviewed against the requirements before design work started. Each row is a fault shown with a concrete case. Rows R1 to R10 come from that review, S1 to S5 from a second reading of the plan, P1 to P3 from the protocol models and the first bench runs, and L1 to L7 from the layout trials and the full passes. Bench runs are those of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -120,8 +120,8 @@ The plan was reviewed against the requirements before design work started. Each 
    * - L4
      - The routed base does not route: global-route demand is 76% of the capacity of met1 to met4, the cipher engines' bins reach 1.6 to 1.8 times it, and the router rests at about 120,000 violations (run pass_2). Block buffers hold about 6,000 of the 15,500 registers.
      - critical
-     - Open. Fewer buffer entries where the admission bound allows, one shared block buffer between port and scheduler, local copies of key shares and mask slices per engine stage, and a squarer engine region are the candidates (run record "Where the routing demand comes from").
-     - signoff/pending rows routing, drc, lvs, slack; CI's routed sign-off subset
+     - The cause lay in the floorplan. The macros are walls for met1 to met4, and the NVM path in the channel talked to the scheduler and the band through the upper row's gaps. All logic now lies in one region above the upper row, the rows stand one 40 um pin channel apart, and the channel and the south strip take only buffers on wires across the rows. The trial overflow fell from 155,565 to about 22,000 tracks and the router ends with no violation but 39 at the notch pins (run record "One logic region above the memory rows").
+     - Trial global route and routed sign-off subset in CI; run pass_3
    * - L5
      - Scan chains stitched by location link neighbouring share registers, so 65 registers on the routed netlist see the other share of a variable through their scan data input.
      - major
@@ -130,5 +130,10 @@ The plan was reviewed against the requirements before design work started. Each 
    * - L6
      - The kit's SRAM LEFs obstruct met3 over the macros only in part, and the router's wires in the gaps touch metal inside the macros (2,991 places in LVS of whole-2).
      - major
-     - Open. The run-time LEF copies need a met3 obstruction that covers the macro but its pins.
-     - Sign-off lvs
+     - The run-time LEF copies close met3 over the whole macro but the side rims that hold its met3 pins. Closed up to the top and bottom edges, the router then ran met3 wires too close to them (1,376 faults in sign-off's routing check, whole-4), so a 0.5 um met3 keep-out runs along those edges of every macro.
+     - Sign-off routing, lvs and drc (whole-4 and run ring_1)
+   * - L7
+     - With everything below the upper row blocked, the wires from the lower row's read data and from the key pins run about a millimetre with no buffer. The lower row's read data reached the controller's read register 1.66 ns late and the key port's inputs missed by 1.74 ns (run pass_3).
+     - major
+     - The pin channel and the strip along the south edge keep their rows, closed to global placement only, so repair puts buffers there and nothing else goes there. The floorplan check allows only buffers, inverters, taps and diodes below the upper row.
+     - Floorplan check in CI, sign-off slack

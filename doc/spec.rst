@@ -376,12 +376,12 @@ Our worked example uses 1.15 mm2 of final cells (0.94 mm2 synthesized plus what 
    * - free area (core less macros)
      - 2.21 mm2
 
-Until the first full pass gives the final cell area, the trial outline is sized from the synthesized and scan-swapped area plus 15%. At RTL freeze the outline is fixed from the first full pass.
+Until the first full pass gives the final cell area, the trial outline is sized from the synthesized and scan-swapped area plus 15%. At RTL freeze the outline is fixed from the first full pass, and the flow has used that outline since (section RTL freeze).
 
 Memory rows
 ~~~~~~~~~~~
 
-Two full-width memory rows run along the south side and face a shared memory channel. Each row holds three 32x512 macros and one 8x1024 macro, 3 x 683.1 + 455.3 = 2504.6 um of macro. With 20 um from the west and east core edges (so the end macros' pins stay reachable) the rest of the width is split into three gaps. At W = 2.675 mm each gap is 43.6 um. A gap narrower than about 42 um leaves too little room for the wires that pass through it, so the rows need W of at least 2.67 mm. At U = 4 (W near 2.49 mm) or U = 3 (near 2.40 mm) the rows do not fit at all.
+Two full-width memory rows run along the south side, one pin channel apart. Each row holds three 32x512 macros and one 8x1024 macro, 3 x 683.1 + 455.3 = 2504.6 um of macro. With 20 um from the west and east core edges (so the end macros' pins stay reachable) the rest of the width is split into three gaps. At W = 2.675 mm each gap is 43.6 um. A gap narrower than about 42 um leaves too little room for the wires that pass through it, so the rows need W of at least 2.67 mm. At U = 4 (W near 2.49 mm) or U = 3 (near 2.40 mm) the rows do not fit at all.
 
 .. list-table::
    :header-rows: 1
@@ -392,12 +392,12 @@ Two full-width memory rows run along the south side and face a shared memory cha
      - position
    * - lower
      - ``u_bank0_lo``, ``u_bank0_hi``, ``u_bank1_lo``, ``u_check01``
-     - MX, port 0 pins up
+     - MX, port 0 pins up, facing the pin channel
      - 20 um above the south core edge
    * - upper
      - ``u_bank1_hi``, ``u_bank2_lo``, ``u_bank2_hi``, ``u_check23``
      - MX, port 0 pins up, facing the logic band
-     - above the channel, whose height follows from the two paths' areas (285 um at U = 3)
+     - 40 um above the lower row's taller check macro
    * - bank 3
      - ``u_bank3_lo``, ``u_bank3_hi``, 60 um apart
      - R0, pins down
@@ -405,10 +405,12 @@ Two full-width memory rows run along the south side and face a shared memory cha
 
 The gaps between macros and the macro halos are under placement blockage and serve as routing channels. The south pins sit below the lower row's gaps and route north through them.
 
+The macros' abstracts obstruct met1 and met2 completely and met3 and met4 over 97% of their area, so a memory row is a wall for every signal layer. The flow's copies of the abstracts close met3 over the whole macro, since wires in the slots of the kit's obstruction touch metal inside it, and a 0.5 um strip of met3 along each macro's top and bottom edge is kept free of wires (review row L6). The upper row's three gaps and two end strips give about 485 vertical tracks. No logic goes below the top of the upper row. The pin channel carries only the lower row's port 0 wires (about 260 nets) and the south pins' wires. It is 40 um tall, which is about 120 horizontal tracks, so the wires from a gap can fan out along a macro's pin face. A cell of logic in the channel would add wires through the gaps, since all it talks to lies above the upper row (run record "One logic region above the memory rows"). The channel and the strip along the south edge keep their rows, but global placement may not use them. They take only the buffers that repair puts on the wires across the rows, which are up to a millimetre long (review row L7).
+
 Regions
 ~~~~~~~
 
-Macros take 55% of the core, and the 52% counts the gaps, margins and thin strips beside the macros as free area. Cells can only go into the channel and the band, so those regions run at about 63% in the base. Every region must stay under about 65%. The first plan had its band at 77%, and 74% has already failed to route in this kit (R1 of the design review).
+Macros take 55% of the core, and the 52% counts the gaps, margins, halos and the pin channel as free area. Cells can only go above the upper row, into the logic band and the strip under the notch, so those regions run at about 60% at placement and near 65% once the tree and repair buffers are in. Every region must stay under about 65%. The first plan had its band at 77%, and 74% has already failed to route in this kit (R1 of the design review).
 
 .. list-table::
    :header-rows: 1
@@ -416,27 +418,19 @@ Macros take 55% of the core, and the 52% counts the gaps, margins and thin strip
    * - region
      - extent
      - area, base
-     - area, revision
      - contents
-   * - memory channel
-     - between the rows, about 320 um x W
-     - 0.86 mm2
-     - 0.86 mm2
-     - the NVM path from west to east: NVM-window AHB pins, ``ahb_port``, the NVM half of ``sched``, NVM engine with its slices and key registers, ``nvm_port``, NVM pins, and the part of ``ram_ctrl`` that drives the lower row
    * - logic band
-     - from the upper row to bank 3, continuing east under the notch
-     - 0.96 mm2
-     - 0.79 mm2
-     - the RAM path: RAM-window AHB pins, ``ahb_port``, the RAM half of ``sched``, RAM engine with its slices and key, and the part of ``ram_ctrl`` that drives the upper row and bank 3, which both face the band
+     - from the upper row to bank 3 and the notch, west of the notch
+     - 1.23 mm2
+     - both bus ports, the scheduler, both engines with their slices and keys, the key store, ``ram_ctrl`` along the upper row's pin face and bank 3, ``ring_node``
    * - strip under the notch
-     - east end of the band, 0.89 mm wide, 0.14 mm tall in the base and 0.08 mm in the revision
-     - 0.12 mm2
-     - 0.07 mm2
-     - ``entropy`` and the alarm logic beside their pins
+     - east of the notch's west edge, from the upper row to the notch, 0.89 x 0.39 mm
+     - 0.34 mm2
+     - ``nvm_port`` beside the NVM pins, ``entropy`` and the alarm logic beside their pins, and what the placer adds from the NVM path
 
-The macros block met1 to met4 completely, so every net between the channel and the band must pass the upper row's three gaps or its end strips, about 485 vertical tracks in all. The first trials, with the upper row facing the channel, had over 1,000 such nets. Turning the upper row to face the band, grouping the RAM controller with the macros it drives and collecting each key beside its own engine brought that to about 700. Only the lower row's ciphertext then crosses the upper row. Each engine folds its pipeline so that the recirculation wire from the last stage to the first is short.
+The paths are not fenced. The NVM pins on the lower half of the west edge and on the east edge pull the NVM path into the lower part of the band, and the RAM pins and bank 3 pull the RAM path into the upper part. The NVM pins draw the NVM controller, half of the NVM window's bus port and half of the scheduler under the notch, so a partial blockage holds the strip to the band's density during global placement (88% of the strip's free area is open to the placer). Each engine folds its pipeline so that the recirculation wire from the last stage to the first is short.
 
-The 30 um strips over the shorter data macros (the check macros are 30 um taller) join the region they face, and the channel height counts them. The placer is not fenced into the regions: the pins and macros already pull the NVM path into the channel and the RAM path into the band, and fences cost a third more overflow (run record "Placement without region fences"). The trial of run fences_1 places the regions at 0.619 (channel), 0.639 (band) and 0.557 (strip under the notch) at 50.3% utilization, every one under the target, but the trial global route still overflows by 142,478 tracks. After the clock tree, repair and routing the cell area grows by about 11%, and the routed design of the first full pass stands at 55.9% utilization, with the channel at 0.728 and the band at 0.673. Detailed routing rests at about 117,000 violations, so the floorplan is not confirmed. Run record "Where the routing demand comes from" traces the demand to the block buffers and to the engines' long nets.
+The first floorplan put the NVM path into a 300 um memory channel between the rows and the RAM path into the band above. The bus port, scheduler and engine of the NVM window then talked through the upper row, over 1,000 nets crossed it, and repair buffers that the legalizer moved off the macros landed on the far side of the wall. Its trials overflowed global routing by 140,000 to 210,000 tracks and the first full pass rested at about 120,000 router violations (review row L4). With one region above the rows, 331 nets cross the upper row and the trial overflow is about 22,000 tracks (run record "One logic region above the memory rows").
 
 Pins
 ~~~~
@@ -446,11 +440,11 @@ Pins
 
    * - side
      - pins
-   * - west, upper part
+   * - west, upper half of the band
      - ``ahb_ram_*``, ``clk``, ``rst_n``
-   * - west, at the channel
+   * - west, lower half of the band
      - ``ahb_nvm_*``
-   * - east, at the channel
+   * - east, between the upper row and the notch
      - ``nvm_req_*``, ``nvm_rsp_*``
    * - notch, south-facing edge
      - ``ent_*``
@@ -459,7 +453,7 @@ Pins
    * - south
      - ``key_*``, ``ring_*``, ``scan_*``, ``clk_ring``, ``rst_ring_n``
 
-There are about 660 pins. No pin on the west or east edge lies within 100 um of the south edge, which keeps every side pin clear of the 63 um revision strip. Signal pins are on met2 and met3.
+There are about 660 pins. Every pin on the west or east edge lies beside the band, above the upper row, which keeps it clear of the 63 um revision strip. Signal pins are on met2 and met3.
 
 Power grid
 ~~~~~~~~~~
@@ -473,9 +467,9 @@ South-edge revision
 
 The key manager south of the block grows for a second key slot and takes a strip of 3% of H along the south edge. At H = 2.058 mm that is 61.7 um, rounded up to 23 rows of 2.72 um, which is 63 um. The revision keeps the base's coordinates and raises the die's south edge by the strip. Both memory rows move up by 63 um, and bank 3 and the north edge stay. The same synthesized netlist is placed and routed again (the scan order may change). North, west, east and notch pins keep their exact positions and layers, and the south pins keep their order.
 
-The core loses 2.675 x 0.063 = 0.17 mm2, so utilization rises from 52% to 56.3%, inside the 57% that the requirements allow. The channel keeps its 320 um, so the whole loss falls on the band, which shrinks to 0.79 mm2. With 0.60 mm2 of cells it would run at 76%, well over the limit (S5 of the design review). We therefore plan the macros for the shorter outline first and trial-place both outlines before the base pins are fixed.
+The core loses 2.670 x 0.063 = 0.17 mm2, so utilization rises by about 4 points. Both rows and the pin channel keep their sizes, so the whole loss falls on the band and the strip under the notch, which shrink from 1.57 to 1.40 mm2 of free area. The first plan, with the NVM path in a 320 um channel, would have run its band at 76% (S5 of the design review). On the floorplan of one region the revision's trial runs the band at 0.655 and the strip under the notch at 0.684 at placement (run south_6), still over the target, so the macros need their own plan for the shorter outline.
 
-The first trial of both outlines at U = 3 (H = 1920.32 um, so the strip is 22 rows, 59.84 um) confirmed the risk: the band runs at 0.933 in the revision against 0.703 in the base, because the strip under the notch shrinks to 13 um and its cells crowd into the band, and 44 NVM pins that stay at their base positions end up beside the lower row (run record "South-edge revision, first trial placement"). The macro plan for the shorter outline is still open. The revision must be proved equivalent to the base, and both must pass share separation and sign-off.
+The first trial of both outlines at U = 3 (H = 1920.32 um, so the strip is 22 rows, 59.84 um) confirmed the risk: the band ran at 0.933 in the revision against 0.703 in the base, because the strip under the notch shrank to 13 um and its cells crowded into the band, and 44 NVM pins that stay at their base positions ended up beside the lower row (run record "South-edge revision, first trial placement"). On the new floorplan every side pin lies beside the band, so all 563 pins off the south edge keep their positions (run south_6). The macro plan for the shorter outline is still open. The revision must be proved equivalent to the base, and both must pass share separation and sign-off.
 
 Timing
 ------
@@ -597,4 +591,4 @@ The RTL is frozen at commit a183e71, after the changes that the first layout tri
    * - core area, die area
      - 4.738 mm2, 4.837 mm2 (10.12 um and 10.88 um of margin on each side)
 
-W and H are rounded up to whole sites and rows. The trial outline was 2670.30 x 1925.76 um, so the next pass gains 71 um of height, about 0.19 mm2, for the logic regions. Coverage is part of the regular checks from freeze on. A later RTL change needs a reason from a report, a review or a failing test.
+W and H are rounded up to whole sites and rows. The trial outline was 2670.30 x 1925.76 um, so the next pass gained 71 um of height, about 0.19 mm2, for the logic band. That pass (run pass_4), on the floorplan of one logic region, ends with 1.002 mm2 of cells, which is 48.7% of the free area. The outline stays as frozen. Coverage is part of the regular checks from freeze on. A later RTL change needs a reason from a report, a review or a failing test.

@@ -32,3 +32,23 @@ pass_2,GDS and whole sign-off (whole-2),-2.881 (extracted),-2671.773,0.128,16509
 south_3,trial global route,-0.683,-36.768,-0.429,256341,,south-edge revision of the a183e71 netlist without fences (CI run of b4edd3f); densities 0.700/0.687/0.812 util 0.545
 stitch_1,detailed route (CI: three iterations),-0.475 (placed),-4.658 (placed),-0.295 (placed),155565,226013,landing check of ba8459f: share-aware scan stitching; routed netlist has no joined share cone (15644 registers)
 south_4,trial global route,-0.742,-63.894,-0.285,246837,,south-edge revision in the landing check of ba8459f; densities 0.698/0.686/0.821 util 0.544
+outline_1,trial global route,-0.736,,-0.323,125720,,stitch_1 flow in the outline of the RTL freeze (H 1996.48 um); util 0.460
+single_1,trial global route,-1.560,-995.096,-0.313,83415,,rows one 62 um channel apart; all logic above the upper row but cells allowed in the channel
+single_2,trial global route,-3.309,-5121.222,-0.277,117114,,single_1 with a 120 um channel
+single_3,trial global route,-2.066,-944.675,-0.295,116219,,single_2 with the upper row turned to R0
+single_4,trial global route,-1.492,-507.471,-0.287,64025,,channel under blockage; strips over the lower data macros open
+single_5,trial global route,0.046,0.000,-0.265,33955,,everything below the upper row under blockage; densities 0.604/0.673
+single_6,trial global route,0.146,0.000,0.456,21693,,single_5 with a 40 um channel; densities 0.586/0.656
+single_7,trial global route,0.047,0.000,0.431,37432,,single_6 with both check macros first in their rows
+single_8,trial global route,0.002,0.000,0.392,43655,,single_5 without engine padding
+single_9,trial global route,0.034,0.000,0.449,30310,,single_6 with both check macros third in their rows
+strip_1,trial global route,-0.075,-1.325,0.353,37436,,single_6 with the strip under the notch held to 75% by a partial blockage; densities 0.602/0.564
+strip_2,trial global route,0.076,,,22213,,the same at 80%; densities 0.603/0.570
+strip_3,trial global route,0.090,,,22822,,the same at 88%; densities 0.587/0.617
+pass_3,GDS,-2.047 (extracted),-4333.483,0.136,37436,39,one logic region; everything below the upper row blocked; 39 router markers all at the notch pins
+pass_3b,GDS,-1.743 (extracted),-1564.375,0.153,,39,pass_3 with the strip under the notch held to 88%; sign-off subset: routing 29 met3 spacing; key pins and lower-row read data unbuffered
+pass_3c,GDS,-0.936 (extracted),-211.913,0.096,39488,39,channel and south strip rows open after global placement; 94 logic cells below the upper row
+pass_4,GDS and whole sign-off (whole-4),-0.613 (extracted),-138.145,0.138,31955,39,29a3d86; routed util 0.487 (1.002 mm2); whole-4: setup -0.549 ns; DRC and LVS clean; routing 1376 met3 faults at macro edges
+ring_1,GDS and sign-off routing check,-0.747 (extracted),-138.287,0.161,,39,pass_4 with 0.5 um met3 keep-outs along the macros' top and bottom edges; sign-off routing passes
+pass_5,GDS and whole sign-off (whole-5),-0.747 (extracted),-138.287,0.161,34755,39,5da41f3; routed util 0.490 (1.008 mm2); routed densities 0.620/0.709; placed setup +0.006 hold +0.084
+south_6,trial global route,0.177,0.000,0.309,53369,,south-edge revision of the pass_5 placement (scratch copy of 5da41f3); densities 0.655/0.684 util 0.491; 563 of 563 pins kept
