@@ -410,7 +410,7 @@ The macros' abstracts obstruct met1 and met2 completely and met3 and met4 over 9
 Regions
 ~~~~~~~
 
-Macros take 55% of the core, and the 52% counts the gaps, margins, halos and the pin channel as free area. Cells can only go above the upper row, into the logic band and the strip under the notch, so those regions run at about 60% at placement and near 65% once the tree and repair buffers are in. Every region must stay under about 65%. The first plan had its band at 77%, and 74% has already failed to route in this kit (R1 of the design review).
+Macros take 55% of the core, and the 52% counts the gaps, margins, halos and the pin channel as free area. Cells can only go above the upper row, into the logic band and the strip under the notch, so those regions run at about 60% at placement. Once the tree and the repair and hold buffers are in, the band stands at 62% and the strip under the notch at 71% (run pass_5), which is over the target. Every region must stay under about 65%. The first plan had its band at 77%, and 74% has already failed to route in this kit (R1 of the design review).
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +430,7 @@ Macros take 55% of the core, and the 52% counts the gaps, margins, halos and the
 
 The paths are not fenced. The NVM pins on the lower half of the west edge and on the east edge pull the NVM path into the lower part of the band, and the RAM pins and bank 3 pull the RAM path into the upper part. The NVM pins draw the NVM controller, half of the NVM window's bus port and half of the scheduler under the notch, so a partial blockage holds the strip to the band's density during global placement (88% of the strip's free area is open to the placer). Each engine folds its pipeline so that the recirculation wire from the last stage to the first is short.
 
-The first floorplan put the NVM path into a 300 um memory channel between the rows and the RAM path into the band above. The bus port, scheduler and engine of the NVM window then talked through the upper row, over 1,000 nets crossed it, and repair buffers that the legalizer moved off the macros landed on the far side of the wall. Its trials overflowed global routing by 140,000 to 210,000 tracks and the first full pass rested at about 120,000 router violations (review row L4). With one region above the rows, 331 nets cross the upper row and the trial overflow is about 22,000 tracks (run record "One logic region above the memory rows").
+The first floorplan put the NVM path into a 300 um memory channel between the rows and the RAM path into the band above. The bus port, scheduler and engine of the NVM window then talked through the upper row, over 1,000 nets crossed it, and repair buffers that the legalizer moved off the macros landed on the far side of the wall. Its trials overflowed global routing by 140,000 to 210,000 tracks and the first full pass rested at about 120,000 router violations (review row L4). With one region above the rows, 331 nets cross the upper row, the trial overflow falls to 22,000 to 35,000 tracks with the trial's strict layer adjustments, and the detailed router closes the layout (run record "One logic region above the memory rows").
 
 Pins
 ~~~~

@@ -212,3 +212,26 @@ flow), leaves sign-off's routing check with nothing to report. Power is 254 mW w
 counted at 8 mW, and the static drop is 0.09% (1.7 mV) against 3% (estimates, since the
 SRAMs have a typical view only). The recovery misses run through two hold delay cells that
 repair put on the trunk of the ``rst_n`` tree (2.5 ns between them).
+
+Whole sign-off of pass_5
+------------------------
+
+With the keep-outs (run pass_5, 5da41f3) the whole run whole-5 (``--record``, 31 minutes)
+passes 25 checks, routing now among them, and leaves slack, electrical and mutants open:
+
+.. code-block:: text
+
+   fail recovery/func/ss_100C_1v60: -0.078971 ns, rst_n to u_ram_port.slot_state[3][1]; 18 of 8291 endpoints miss
+   fail setup/func/ss_100C_1v60: -0.66691 ns, u_ram_ctrl.u_bank0_lo.u_macro/dout0[7] to u_ram_ctrl.held_data[7]; 517 of 31334 endpoints miss
+   fail output_setup/func/ss_100C_1v60: -0.43113 ns, u_nvm_port.ap_slot[1] to ahb_nvm_hrdata[3]; 45 of 263 endpoints miss
+   fail slew/func/ss_100C_1v60: 31 pins over; worst antbuf28435/A 3.588 ns (at most 1.5)
+
+The keep-outs moved the routes enough to shift the worst setup path from the bus ports to the
+lower row's read data, which has half a cycle from the SRAM's falling edge and now crosses the
+pin channel and a gap of the upper row with two buffers. The worst slew is at a buffer that
+antenna repair added behind a timing repair inverter driving about 600 fF. Two new bench tests
+then brought the mutant draw to 26 of 30 (tb/README.rst). ``make signoff`` from a clean checkout
+of 0567299 (run signoff_8, 37 minutes) repeated every figure of whole-5 and passed the mutants,
+so 27 checks pass there. Not tried yet: a read register per memory row, which the read latency
+has no cycle for, useful skew on the SRAM clocks, and moving hold repair off the reset tree's
+trunk.

@@ -52,3 +52,5 @@ pass_4,GDS and whole sign-off (whole-4),-0.613 (extracted),-138.145,0.138,31955,
 ring_1,GDS and sign-off routing check,-0.747 (extracted),-138.287,0.161,,39,pass_4 with 0.5 um met3 keep-outs along the macros' top and bottom edges; sign-off routing passes
 pass_5,GDS and whole sign-off (whole-5),-0.747 (extracted),-138.287,0.161,34755,39,5da41f3; routed util 0.490 (1.008 mm2); routed densities 0.620/0.709; placed setup +0.006 hold +0.084
 south_6,trial global route,0.177,0.000,0.309,53369,,south-edge revision of the pass_5 placement (scratch copy of 5da41f3); densities 0.655/0.684 util 0.491; 563 of 563 pins kept
+land_7,detailed route (CI: three iterations),0.006 (placed),0.000 (placed),0.084 (placed),34118,39,landing check of 0567299 in a fresh clone: 24 of 24 steps in 27 min; routed netlist has no joined share cone (15427 registers); south trial 53369
+signoff_8,GDS views and whole sign-off (make signoff),-0.667 (sign-off),-84.71 (sign-off),0.156 (sign-off),,,clean checkout of 0567299 in 37 min: SIGNOFF OPEN with 27 passing (slack and electrical open); figures equal to whole-5; routed floorplan check fails on the strip under the notch (0.709)
