@@ -49,7 +49,10 @@ set design_area [expr {[rsz::design_area] * 1e12}]
 set cell_area [expr {$design_area - [macro_area]}]
 set limit [expr {100.0 * [rsz::utilization] * (1.0 + $repair_area_growth * $cell_area / $design_area)}]
 puts [format "setup repair: rows %.1f%% full, limit %.1f%% of the core box" [placed_utilization] $limit]
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -max_utilization $limit
+# From here on the repair may rebuild logic and swap pins. Keeping the synthesized gates left
+# 138 ns of final TNS where this leaves 5 ns on the same placement. Rebuilt logic could join the
+# two shares of a variable, so the share check reads the routed netlist.
+repair_timing -setup -setup_margin $setup_margin -max_utilization $limit
 report_corners "after setup repair"
 
 # Hold

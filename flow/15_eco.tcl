@@ -31,7 +31,7 @@ foreach net [$block getNets] {
 # Edits
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells move in legalizing. Tie cells stay free too, since their padding
