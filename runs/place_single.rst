@@ -235,3 +235,45 @@ of 0567299 (run signoff_8, 37 minutes) repeated every figure of whole-5 and pass
 so 27 checks pass there. Not tried yet: a read register per memory row, which the read latency
 has no cycle for, useful skew on the SRAM clocks, and moving hold repair off the reset tree's
 trunk.
+
+Repair that may rebuild logic
+-----------------------------
+
+Most of the setup misses of pass_5 were deep logic inside the two bus ports, and the repairs
+after the tree were told to keep the synthesized gates and their pins. We let them rebuild logic
+and swap pins on the same placement in a scratch copy (run repair_1), then checked what that
+could break. The routed netlist keeps every share apart (0 joined cones in 15,450 registers) and
+is proved equal to the RTL in 13 s. Raising the price that the placed repair may pay in area
+instead (run area_1) made things worse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup after the tree, ns
+     - final setup WNS (TNS), ns
+     - endpoints under 0 (slow corner, our own timing)
+   * - pass_5, gates kept
+     - -0.351
+     - -0.747 (-138.3)
+     - about 640
+   * - repair_1, logic rebuilt
+     - +0.025
+     - -0.627 (-4.8)
+     - 27
+   * - area_1, area at three times the price
+     - -0.372
+     - -1.655 (-165.0)
+     -
+
+The flow took the change as commit dc2a5f4 (run pass_6, identical to repair_1). What is left is
+mostly the lower row's read data into the controller's read register (7 endpoints, -0.63 ns).
+
+Sign-off of pass_6 (run whole-6, ``--record``, 29 minutes) leaves 18 setup endpoints, all the
+lower row's read data into the controller's read register (-0.793 ns, 6.0 ns in all); output
+setup, recovery and hold are met. 25 checks pass. Electrical is open with 33 slew and 8 load pins
+over their limits, and antenna fails on one net, ``u_nvm_maskgen.beat_data[9]``, whose met3 ratio
+is 400.00 at a limit of 400.00; the router's own antenna check passes it, so the ECO round did
+not repair it. The landing check of dc2a5f4 (land_8) passed 24 of 24 steps. Not tried: a read
+register next to each memory row (the read latency has no spare cycle), useful skew on the SRAM
+clocks, and an antenna repair with margin at the ECO round.

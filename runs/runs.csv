@@ -54,3 +54,7 @@ pass_5,GDS and whole sign-off (whole-5),-0.747 (extracted),-138.287,0.161,34755,
 south_6,trial global route,0.177,0.000,0.309,53369,,south-edge revision of the pass_5 placement (scratch copy of 5da41f3); densities 0.655/0.684 util 0.491; 563 of 563 pins kept
 land_7,detailed route (CI: three iterations),0.006 (placed),0.000 (placed),0.084 (placed),34118,39,landing check of 0567299 in a fresh clone: 24 of 24 steps in 27 min; routed netlist has no joined share cone (15427 registers); south trial 53369
 signoff_8,GDS views and whole sign-off (make signoff),-0.667 (sign-off),-84.71 (sign-off),0.156 (sign-off),,,clean checkout of 0567299 in 37 min: SIGNOFF OPEN with 27 passing (slack and electrical open); figures equal to whole-5; routed floorplan check fails on the strip under the notch (0.709)
+repair_1,GDS,-0.627 (extracted),-4.805,0.158,,39,pass_5 flow without the keep-the-gates restriction on the repairs after the tree (scratch copy); share check 0 of 15450; routed netlist proved equal to the RTL
+area_1,GDS,-1.655 (extracted),-164.987,0.136,,39,pass_5 flow with the placed repair's price of area tripled and its area bound at 10% (scratch copy); worse
+pass_6,GDS and whole sign-off (whole-6),-0.627 (extracted),-4.805,0.158,34755,39,dc2a5f4; identical to repair_1; routed util 0.487 (1.001 mm2); densities 0.617/0.704; whole-6: setup -0.793 ns on 18 endpoints; antenna 1 net at ratio 400.00 of 400
+land_8,detailed route (CI: three iterations),0.006 (placed),0.000 (placed),0.084 (placed),34118,39,landing check of dc2a5f4 in a fresh clone: 24 of 24 steps in 30 min beside a whole sign-off run
