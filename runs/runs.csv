@@ -60,4 +60,4 @@ pass_6,GDS and whole sign-off (whole-6),-0.627 (extracted),-4.805,0.158,34755,39
 land_8,detailed route (CI: three iterations),0.006 (placed),0.000 (placed),0.084 (placed),34118,39,landing check of dc2a5f4 in a fresh clone: 24 of 24 steps in 30 min beside a whole sign-off run
 regions_1,trial global route,0.168,,,126891,,pass_4 flow with both bus ports in inclusive regions by their pins (scratch copy); densities 0.609/0.540; not taken
 effort_1,GDS,-0.721 (extracted),-136.917,0.149,,39,pass_4 flow with the router's highest repair effort (scratch copy); no gain; not taken
-holdmargin_1,GDS,-0.930 (extracted),-166.507,0.133,,39,pass_3c flow with a hold margin of 0.05 ns instead of 0.1 (scratch copy); no gain; not taken
+holdmargin_1,GDS,-0.930 (extracted),-166.507,0.133,,39,pass_4 flow with a hold margin of 0.05 ns instead of 0.1 (scratch copy); no gain; not taken
