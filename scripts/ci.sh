@@ -25,6 +25,38 @@ step() {
     fi
 }
 
+# Steps in the background, for checks that only read the placed design: they run one after
+# the other beside the routing steps and are reported, in order, at the end. A step without a
+# result fails.
+background=()
+record() {
+    local name=$1
+    shift
+    rm -f "build/ci/$name.status"
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        echo PASS > "build/ci/$name.status"
+    else
+        echo FAIL > "build/ci/$name.status"
+    fi
+}
+
+report_background() {
+    wait
+    local name
+    for name in "${background[@]}"; do
+        echo "=== $name"
+        if [ "$(cat "build/ci/$name.status" 2>/dev/null)" = PASS ]; then
+            passed=$((passed + 1))
+            echo "PASS $name"
+            tail -3 "build/ci/$name.log"
+        else
+            failed=$((failed + 1))
+            echo "FAIL $name"
+            tail -30 "build/ci/$name.log"
+        fi
+    done
+}
+
 # model and unit benches
 step model python3 -m pytest -q tests/test_model.py tests/test_admission.py
 step unit make -f tests/unit/unit.mk unit
@@ -38,6 +70,12 @@ step placed_timing scripts/pending_gate.py placed_timing -- \
     scripts/check_stage.py --timing build/linosa_mee-base/9_placed_timing.rpt
 step global_route scripts/pending_gate.py global_route -- \
     scripts/check_stage.py --route-log build/linosa_mee-base/10_global_route.log
+# The scan flush of the placed netlist, good and faulted, runs beside routing (4 threads).
+(
+    record scan_flush make -f tests/scan/scan.mk scan-flush
+    record scan_flush_bad make -f tests/scan/scan.mk scan-flush-bad
+) &
+background+=(scan_flush scan_flush_bad)
 # detailed routing, capped at a few iterations, and the checks of the routed design
 # The router's violations, negative slack and anything else the sign-off command finds there
 # fail unless signoff/pending lists them.
@@ -65,10 +103,10 @@ step check_floorplan_bad make check-floorplan-bad
 step check_shares scripts/pending_gate.py check_shares -- \
     python3 scripts/check_shares.py build/linosa_mee-base/1_synth.v
 step check_shares_bad bash -c '! python3 scripts/check_shares.py tests/cases/share_join_bad.v'
-step scan_flush make -f tests/scan/scan.mk scan-flush
-step scan_flush_bad make -f tests/scan/scan.mk scan-flush-bad
 step reset_four_state make -f tests/xprop/xprop.mk xprop
 step reset_four_state_bad make -f tests/xprop/xprop.mk xprop-fault
+
+report_background
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

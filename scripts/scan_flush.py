@@ -212,7 +212,9 @@ def verilate(sources, directory, log, threads):
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
     binary = directory / "Vscan_flush_tb"
     if result.returncode != 0 or not binary.is_file():
-        raise CheckFailed(f"bench not built, see {log}")
+        tail = "\n".join(Path(log).read_text(errors="replace").splitlines()[-8:])
+        free = shutil.disk_usage(directory).free / 1e9
+        raise CheckFailed(f"bench not built ({free:.1f} GB free), see {log}; it ends:\n{tail}")
     return binary
 
 
@@ -295,6 +297,8 @@ def main():
         lengths = {chain: len(flops) for chain, flops in traced.items()}
         passed, failing = simulate(binary, lengths, args.bits, args.out / "flush.log")
         step("flush done", started)
+        # The compiled bench takes about 300 MB a run and is not read again; the logs stay.
+        shutil.rmtree(args.out / "obj")
     except (CheckFailed, OSError, subprocess.SubprocessError) as error:
         print(f"scan flush: cannot check: {error}")
         return 1
