@@ -70,7 +70,12 @@ set repair_area_per_period 10
 
 # Routing
 set signal_layers met1-met4
-set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# Capacity that global routing keeps back per layer for the detailed router. The vertical layers
+# carry the lower row's wires through the gaps of the upper row, about 130 of them through the
+# widest-used gap, and were half used elsewhere: kept back there, the global router sent a tenth
+# of those wires round by the next gap, up to 3 mm (run pass_7, record "Vertical capacity in the
+# gaps"). The horizontal layers, the band's tight ones, keep their reserve.
+set layer_adjustments {met1 0.45 met2 0.2 met3 0.1 met4 0.0}
 
 # Targets
 set max_region_density 0.65
