@@ -23,6 +23,39 @@ proc cell_area {} {
 build_buffer_trees $tree_min_fanout
 global_connect
 
+# Port buffers
+# Sign-off's electrical check asks for a buffer between each switching port and the logic; the
+# timing-driven placement does not keep those of synthesis. Setup repair took out four input
+# buffers (run bufp_1), so the input buffers are kept from being removed or resized; the repairs
+# still buffer the nets behind them. Output buffers stay free, since held at one size they could
+# not drive the wire to their port (run c2).
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] 1
+}
+buffer_ports -inputs -outputs
+set input_buffers 0
+set output_buffers 0
+foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]]} {
+        continue
+    }
+    set from_port 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [llength [$net getBTerms]] > 0} {
+            set from_port 1
+        }
+    }
+    if {$from_port} {
+        $inst setDoNotTouch 1
+        incr input_buffers
+    } else {
+        incr output_buffers
+    }
+}
+puts "port buffers: $input_buffers inputs, $output_buffers outputs"
+
 # Slew and load repair
 estimate_parasitics -placement
 repair_design
