@@ -1,7 +1,7 @@
 # Fill, final checks and the final database, DEF and netlist
 source [file join [file dirname [info script]] backend.tcl]
 
-load_corner_stage 15_eco {slow fast}
+load_corner_stage 15_antennas {slow fast}
 load_tree_timing func
 set block [ord::get_db_block]
 

@@ -38,9 +38,17 @@ $(eval $(call backend_stage,12_timing_repair,12_timing_repair.odb,$(B)/11_cts.od
 $(eval $(call backend_stage,13_global_route,13_global_route.odb,$(B)/12_timing_repair.odb))
 $(eval $(call backend_stage,14_detail_route,14_detail_route.odb,$(B)/13_global_route.odb))
 $(eval $(call backend_stage,15_eco,15_eco.odb,$(B)/14_detail_route.odb $(B)/14_slow.spef $(B)/14_fast.spef))
-$(eval $(call backend_stage,16_finish,final.odb,$(B)/15_eco.odb))
+$(eval $(call backend_stage,15_limits,15_limits.odb,$(B)/15_eco.odb $(B)/15_slow.spef $(B)/15_fast.spef))
+# OpenROAD's antenna check stands in for the router's, which passed a net at the limit.
+$(B)/15_limits.def: $(B)/15_limits.odb
+$(B)/15_antenna_check.rpt: $(B)/15_limits.def flow/15_antenna_check.tcl $(SRAM_LEFS)
+	openroad -no_init -threads 8 -exit flow/15_antenna_check.tcl > $(B)/15_antenna_check.log 2>&1 || (tail -20 $(B)/15_antenna_check.log; exit 1)
+	test -f $@
+$(eval $(call backend_stage,15_antennas,15_antennas.odb,$(B)/15_limits.odb $(B)/15_antenna_check.rpt))
+$(eval $(call backend_stage,16_finish,final.odb,$(B)/15_antennas.odb))
 
 $(B)/14_slow.spef $(B)/14_fast.spef: $(B)/14_detail_route.odb
+$(B)/15_slow.spef $(B)/15_fast.spef: $(B)/15_eco.odb
 $(B)/final.def $(B)/final.v: $(B)/final.odb
 
 # GDS

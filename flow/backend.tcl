@@ -135,3 +135,112 @@ proc write_figures {file figures} {
     }
     close $out
 }
+
+# ECO round on a routed design
+# The edits run between the incremental global routes. Cells that were there before and keep
+# their master stay where they are in legalizing; tie cells stay free, since their padding can't
+# be met between locked neighbours. Nets whose pins changed or moved lose their wires, and the
+# detailed router wires them again. Returns the number of nets rewired.
+proc eco_round {label edits report} {
+    set block [ord::get_db_block]
+    set cells_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+        dict set pins_before [$net getName] [llength [$net getITerms]]
+    }
+
+    global_route -start_incremental
+    uplevel #0 $edits
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+            [lindex [dict get $cells_before $name] 0] eq $master && $master ne "sky130_fd_sc_hd__conb_1"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] &&
+            [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![$net isSpecial] && (![dict exists $pins_before $name] ||
+            [dict get $pins_before $name] != [llength [$net getITerms]])} {
+            dict set touched $name $net
+        }
+    }
+    set rewired 0
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rewired
+        }
+    }
+    puts "$label: [llength [dict keys $touched]] nets touched, $rewired wires taken out"
+
+    global_route -end_incremental
+    if {[llength [dict keys $touched]] > 0} {
+        detailed_route {*}[route_options $report]
+    }
+    return [llength [dict keys $touched]]
+}
+
+# Pins over the slew and load limits at a corner, from a report of the violators
+proc limit_violations {corner file} {
+    report_check_types -max_slew -max_capacitance -corner $corner -violators > $file
+    set count 0
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        if {[string match "*(VIOLATED)*" $line]} {
+            incr count
+        }
+    }
+    close $handle
+    return $count
+}
+
+# Parasitics of each corner from the routed wires, read back for timing
+# Extraction drops the router's patches from the database in memory, so a stage extracts only
+# after it is saved.
+proc extract_corners {prefix} {
+    global stage_dir
+    foreach corner {slow fast} {
+        extract_parasitics -ext_model_file [rules_file $corner] -allow_connection_faults
+        write_spef $stage_dir/${prefix}_$corner.spef
+    }
+}
+
+proc count_masters {master} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            incr count
+        }
+    }
+    return $count
+}
