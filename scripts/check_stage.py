@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold a stage's figures to zero: negative slack, or global-route overflow."""
+"""Hold a stage's figures to their targets: setup slack to a floor (zero unless given), hold
+slack and global-route overflow to zero."""
 
 import argparse
 import re
@@ -32,6 +33,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--timing", help="figures file of the placed timing stage")
     parser.add_argument("--route-log", help="log of the global route stage")
+    parser.add_argument("--setup-floor", type=float, default=0.0,
+                        help="least setup slack that passes, in ns (default 0)")
     arguments = parser.parse_args()
     if not arguments.timing and not arguments.route_log:
         sys.exit("nothing to check")
@@ -39,12 +42,12 @@ def main():
     failed = False
     if arguments.timing:
         figures = read_figures(arguments.timing)
-        for name in ("setup_wns_ns", "hold_wns_ns"):
+        for name, floor in (("setup_wns_ns", arguments.setup_floor), ("hold_wns_ns", 0.0)):
             if name not in figures:
                 sys.exit(f"{name} missing from {arguments.timing}")
-            status = "FAIL" if figures[name] < 0 else "PASS"
+            status = "FAIL" if figures[name] < floor else "PASS"
             failed |= status == "FAIL"
-            print(f"{status} {name} {figures[name]:.3f}")
+            print(f"{status} {name} {figures[name]:.3f} (at least {floor:.3f})")
     if arguments.route_log:
         overflow = route_overflow(arguments.route_log)
         status = "FAIL" if overflow > 0 else "PASS"

@@ -58,7 +58,7 @@ report_background() {
 }
 
 # model and unit benches
-step model python3 -m pytest -q tests/test_model.py tests/test_admission.py
+step model python3 -m pytest -q tests/test_model.py tests/test_admission.py tests/test_check_stage.py
 step unit make -f tests/unit/unit.mk unit
 
 # sign-off subset on the RTL
@@ -66,8 +66,9 @@ step signoff_function signoff run signoff/linosa_mee.toml --only lock,design,ben
 
 # flow at full size
 step flow make groute
+# The trial's target: setup within 5% of the period at placement, hold met.
 step placed_timing scripts/pending_gate.py placed_timing -- \
-    scripts/check_stage.py --timing build/linosa_mee-base/9_placed_timing.rpt
+    scripts/check_stage.py --timing build/linosa_mee-base/9_placed_timing.rpt --setup-floor -0.5
 step global_route scripts/pending_gate.py global_route -- \
     scripts/check_stage.py --route-log build/linosa_mee-base/10_global_route.log
 # The scan flush of the placed netlist, good and faulted, runs beside routing (4 threads).
