@@ -136,6 +136,35 @@ proc write_figures {file figures} {
     close $out
 }
 
+# Second ECO round
+set port_buffer_cell sky130_fd_sc_hd__buf_2
+
+# Ports whose net reaches a logic gate, anything but buffers, inverters, delay cells, diodes and
+# tie cells
+proc unbuffered_ports {} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        set logic 0
+        set tied 0
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match "*__conb_*" $master]} {
+                set tied 1
+            } elseif {![regexp {__(buf|clkbuf|inv|clkinv|clkinvlp|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+|diode)_} $master]} {
+                set logic 1
+            }
+        }
+        if {$logic && !$tied} {
+            lappend ports [$bterm getName]
+        }
+    }
+    return $ports
+}
+
 # ECO round on a routed design
 # The edits run between the incremental global routes. Cells that were there before and keep
 # their master stay where they are in legalizing; tie cells stay free, since their padding can't
