@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started. Each row is a fault shown with a concrete case. Rows R1 to R10 come from that review, S1 to S5 from a second reading of the plan, P1 to P3 from the protocol models and the first bench runs, and L1 to L7 from the layout trials and the full passes. Bench runs are those of the top-level testbench.
+The plan was reviewed against the requirements before design work started. Each row is a fault shown with a concrete case. Rows R1 to R10 come from that review, S1 to S5 from a second reading of the plan, P1 to P3 from the protocol models and the first bench runs, and L1 to L10 from the layout trials and the full passes. Bench runs are those of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,18 @@ The plan was reviewed against the requirements before design work started. Each 
      - major
      - The pin channel and the strip along the south edge keep their rows, closed to global placement only, so repair puts buffers there and nothing else goes there. The floorplan check allows only buffers, inverters, taps and diodes below the upper row.
      - Floorplan check in CI, sign-off slack
+   * - L8
+     - Global routing kept 35% of met2 and 10% of met4 back, and 133 of the 286 nets across the upper row wanted its first gap. The global router sent part of them round by the next gap and the detailed router kept those routes: the lower row's read data ran 3.4 mm for 0.5 mm, slew repair strung buffers along the detours, and setup missed by 0.79 ns at sign-off (whole-6).
+     - major
+     - Global routing keeps 20% of met2 and none of met4 back; the horizontal layers keep theirs. The final setup WNS of the same flow went from -0.627 to -0.245 ns and the read paths of the lower row to +0.78 ns or better (run record "Vertical capacity in the gaps, port buffers and the last repairs").
+     - Runs vadj_1 and pass_8, sign-off slack
+   * - L9
+     - 120 switching ports met logic with no buffer between them (sign-off electrical, whole-6); timing-driven placement drops the buffers of synthesis.
+     - minor
+     - A buffer at every port after global placement; the input buffers are kept from removal, since setup repair took out four of them (run bufp_1).
+     - Sign-off electrical (whole-7)
+   * - L10
+     - The router's antenna check passed a net whose met3 side-area ratio sign-off read at 400.00 of 400, so no repair saw it (whole-6).
+     - minor
+     - OpenROAD's antenna check of the DEF after the ECO stands in for the router's, and a diode is placed beside each pin that it names and routed. On the design of run eco_1 it found that net, and after the diode none.
+     - Sign-off antenna (whole-7)

@@ -61,3 +61,22 @@ land_8,detailed route (CI: three iterations),0.006 (placed),0.000 (placed),0.084
 regions_1,trial global route,0.168,,,126891,,pass_4 flow with both bus ports in inclusive regions by their pins (scratch copy); densities 0.609/0.540; not taken
 effort_1,GDS,-0.721 (extracted),-136.917,0.149,,39,pass_4 flow with the router's highest repair effort (scratch copy); no gain; not taken
 holdmargin_1,GDS,-0.930 (extracted),-166.507,0.133,,39,pass_4 flow with a hold margin of 0.05 ns instead of 0.1 (scratch copy); no gain; not taken
+pass_7,GDS,-1.046 (extracted),-10.496,0.166,31958,39,pass_6 flow with the placer given the layer adjustments (placed +0.129/+0.431; overflow from scratch copy e1); not taken
+stock_3,trial global route,,,,8309,,pass_7 placement with the stock 0.2 on met1 to met4 (scratch copy)
+skew_1,GDS,-1.916 (extracted),-11.111,0.148,,39,pass_6 flow with the 72 read registers clocked 1.1 ns late (scratch copy); worst a write path over a detour; not taken
+eco_1,GDS (from pass_6 routed),-1.071 (extracted),-5.662,0.157,,39,ECO procedure with unconditional antenna repair and a second round for limits (scratch copy); sign-off subset: setup -1.200 ns; antenna 1 net at 400.00
+rrt_1,ECO (from pass_6 routed),-0.065 (router's extraction),,0.092,,39,router's own routed repair (scratch copy); 46 pins at or over limits; not taken
+vadj_1,GDS,-0.245 (extracted),-3.527,0.137,30382,39,pass_6 flow with met2 0.2 and met4 0.0 kept back (scratch copy); 1 pin over limits; crossing nets 249928 um
+h1,GDS,-0.434 (extracted),-2.680,,,39,vadj_1 with met1 0.3 (scratch copy); 4 pins over limits; not taken
+rrt_2,GDS (from vadj_1 routed),-0.269 (extracted),-3.709,0.102,,39,router's own routed repair in place of the ECO round (scratch copy); no gain; not taken
+bufp_1,GDS,-0.808 (extracted),-45.730,0.164,,39,pass_6 flow with a buffer at every port (scratch copy); sign-off electrical: 4 ports unbuffered
+eco_2,GDS,-0.381 (extracted),-15.257,0.342,,39,vadj_1 and bufp_1 with unconditional antenna repair at 30% after routing (1095 diodes) and hold margin 0.1 (scratch copy); not taken
+c2,ECO,-2.481 (after first round),-35.8,0.110,,39,every port buffer kept at its size (scratch copy); 111 pins over limits after routing; not taken
+c3,GDS,-0.534 (extracted),-25.128,0.122,27831,39,vadj_1 with input port buffers kept and ECO limits round and OpenROAD antenna stage (scratch copy); placed -0.109/-1.083 hold 0.628; 0 pins over limits
+pass_8,GDS and whole sign-off (whole-7),-0.534 (extracted),-25.128,0.122,27831,39,a044630; identical to c3; whole-7: setup -0.501 ns at outputs; 3 entropy inputs without a port buffer; antenna passes
+c3b,GDS (from c3 ECO),-2.135 (extracted),-39.694,0.122,,39,second ECO round with port buffers and a 10% margin under slew and load limits (scratch copy); 48 nets touched; one rerouted 1 mm round; not taken
+c3c,GDS (from c3 ECO),-0.534 (extracted),-25.128,0.122,,39,second ECO round with port buffers (scratch copy); 14 nets touched; identical to pass_9
+c3m,GDS (from c3 ECO),-0.534 (extracted),-25.120,0.122,,39,c3c with a 3% margin under slew and load limits (scratch copy); sign-off electrical: 7 slew pins over; not taken
+c3m8,GDS (from c3 ECO),-0.534 (extracted),-25.124,0.122,,39,c3c with an 8% margin under the slew limit (scratch copy); sign-off: 7 slew pins over (worst 1.598 ns), setup -0.501 ns; not taken
+pass_9,GDS and whole sign-off (whole-8),-0.534 (extracted),-25.128,0.122,27831,39,c5a51b3; placed -0.109/-1.083 hold 0.628; routed util 0.484 (0.966 mm2); densities 0.613/0.696; whole-8: SIGNOFF OPEN 27 pass; setup -0.501 ns (outputs) -0.281 ns (internal); 7 slew pins at 1.505-1.534 ns
+own_9,own checks on the final layout of pass_9,,,,,,c5a51b3 main build by hand (the steps of make signoff after the sign-off run): floorplan check FAIL strip 0.696 (listed); shares 0 of 15255; scan flush 16 of 16 (141 s); four-state reset pass; clock-pin slew worst 1.032 ns slow 0.590 ns fast none over; equivalence of final.v proved (10.5 s)
