@@ -69,10 +69,9 @@ placement. That kept the placer from growing the cells, but the design does not 
      - 238,054 tracks
      - zero
 
-The router's summary for run 2::
-
-   [GRT-9011] Tightest area (1476.6, 800.4) (1504.2, 828.0) um: 375% of what detailed routing can fill; 40.9% of the die is above 100%.
-   met1  95.81%   met2  92.59%   met3  84.48%   met4  72.86%
+The router's summary for run 2, in our words: the tightest area, (1476.6, 800.4) to (1504.2,
+828.0) um, asked for 375% of what detailed routing can fill, and 40.9% of the die was above 100%.
+Usage by layer was 95.81% on met1, 92.59% on met2, 84.48% on met3 and 72.86% on met4.
 
 Electrical repair added 27,976 buffers (1,594,205 um2 of cells against 1,366,886 synthesized),
 so the outline margin of 15% was used up before any clock tree. The congestion lies in the middle
