@@ -69,7 +69,7 @@ thirds of the scheduler's in the channel, which is the reverse of the plan, so t
 through the upper row.
 
 Region guides for the units were tried. The router treats every region that holds cells as a fence
-closed to all other cells (GPL-9040), and only registers carry their unit's name after flat
+closed to all other cells (the placer says so when it reads one), and only registers carry their unit's name after flat
 synthesis, so a fence would keep each unit's logic out of its own registers' area. The guides
 were therefore dropped. Soft blockages in front of every gap and row end (40 um deep, 15 um past
 each side) are set for global placement and removed after it.
