@@ -81,3 +81,4 @@ c3m8,GDS (from c3 ECO),-0.534 (extracted),-25.124,0.122,,39,c3c with an 8% margi
 pass_9,GDS and whole sign-off (whole-8),-0.534 (extracted),-25.128,0.122,27831,39,c5a51b3; placed -0.109/-1.083 hold 0.628; routed util 0.484 (0.966 mm2); densities 0.613/0.696; whole-8: SIGNOFF OPEN 27 pass; setup -0.501 ns (outputs) -0.281 ns (internal); 7 slew pins at 1.505-1.534 ns
 own_9,own checks on the final layout of pass_9,,,,,,c5a51b3 main build by hand (the steps of make signoff after the sign-off run): floorplan check FAIL strip 0.696 (listed); shares 0 of 15255; scan flush 16 of 16 (141 s); four-state reset pass; clock-pin slew worst 1.032 ns slow 0.590 ns fast none over; equivalence of final.v proved (10.5 s)
 land_9,detailed route (CI: three iterations),-0.109 (placed),-1.083 (placed),0.628 (placed),27831,39,landing check of 2e2369a in a fresh clone with an empty HOME: 24 of 24 steps in 22 min; south revision placed 0.656/0.684 util 0.491 overflow 41813 setup -0.048
+signoff_10,make signoff from a clean checkout,-0.501 (sign-off),,0.113 (sign-off),,0,2e2369a in 34 min: layout identical to pass_9; SIGNOFF OPEN 28 pass (record included); open slack and electrical; own checks: floorplan FAIL strip 0.696 (listed); shares 0 of 15255; scan flush 16 of 16 (149 s); four-state pass; clock-pin slew pass; equivalence pass
