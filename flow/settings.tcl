@@ -57,7 +57,10 @@ set ring_chain 15
 # Placement
 set place_density 0.60
 set engine_padding 1
-set strip_max_density 80
+# Share of the strip under the notch open to global placement, in percent. At 80 the routed strip
+# stood at 0.696 against 0.65 (run pass_9); 74 is 80 scaled by 0.65 / 0.696, and gave 0.655
+# routed and a final setup WNS of -0.305 ns in place of -0.534 ns (run strip74).
+set strip_max_density 74
 set mouth_depth 40
 set mouth_overhang 15
 
