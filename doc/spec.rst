@@ -410,7 +410,7 @@ The macros' abstracts obstruct met1 and met2 completely and met3 and met4 over 9
 Regions
 ~~~~~~~
 
-Macros take 55% of the core, and the 52% counts the gaps, margins, halos and the pin channel as free area. Cells can only go above the upper row, into the logic band and the strip under the notch, so those regions run at about 60% at placement. Once the tree and the repair and hold buffers are in, the band stands at 62% and the strip under the notch at 71% (run pass_5), which is over the target. Every region must stay under about 65%. The first plan had its band at 77%, and 74% has already failed to route in this kit (R1 of the design review).
+Macros take 55% of the core, and the 52% counts the gaps, margins, halos and the pin channel as free area. Cells can only go above the upper row, into the logic band and the strip under the notch, so those regions run at about 60% at placement. Once the tree and the repair, hold and port buffers are in, the band stands at 62.6% and the strip under the notch at 65.5% (run pass_10), just over the target; with 80% of the strip open to global placement it was 71% (run pass_5). Every region must stay under about 65%. The first plan had its band at 77%, and 74% has already failed to route in this kit (R1 of the design review).
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +428,7 @@ Macros take 55% of the core, and the 52% counts the gaps, margins, halos and the
      - 0.34 mm2
      - ``nvm_port`` beside the NVM pins, ``entropy`` and the alarm logic beside their pins, and what the placer adds from the NVM path
 
-The paths are not fenced. The NVM pins on the lower half of the west edge and on the east edge pull the NVM path into the lower part of the band, and the RAM pins and bank 3 pull the RAM path into the upper part. The NVM pins draw the NVM controller, half of the NVM window's bus port and half of the scheduler under the notch, so a partial blockage holds the strip to the band's density during global placement (88% of the strip's free area is open to the placer). Each engine folds its pipeline so that the recirculation wire from the last stage to the first is short.
+The paths are not fenced. The NVM pins on the lower half of the west edge and on the east edge pull the NVM path into the lower part of the band, and the RAM pins and bank 3 pull the RAM path into the upper part. The NVM pins draw the NVM controller, half of the NVM window's bus port and half of the scheduler under the notch, so a partial blockage holds the strip below the band's density during global placement: 74% of the strip is open to the placer, which leaves room for the tree, repair, hold and port buffers (0.604 placed and 0.655 routed, run pass_10). Each engine folds its pipeline so that the recirculation wire from the last stage to the first is short.
 
 The first floorplan put the NVM path into a 300 um memory channel between the rows and the RAM path into the band above. The bus port, scheduler and engine of the NVM window then talked through the upper row, over 1,000 nets crossed it, and repair buffers that the legalizer moved off the macros landed on the far side of the wall. Its trials overflowed global routing by 140,000 to 210,000 tracks and the first full pass rested at about 120,000 router violations (review row L4). With one region above the rows, 331 nets cross the upper row, the trial overflow falls to 22,000 to 35,000 tracks with the trial's strict layer adjustments, and the detailed router closes the layout (run record "One logic region above the memory rows"). Global routing keeps 45% of met1 and 10% of met3 back for the detailed router, but only 20% of met2 and none of met4: those vertical layers carry the lower row's wires through the upper row's gaps, about 130 of them through the first gap, and with more kept back the global router sent part of them round by the next gap, up to 3 mm (run record "Vertical capacity in the gaps, port buffers and the last repairs"). The trial overflow is then 27,831 tracks (run pass_8), nearly all on met1 and met3, with no gcell edge short of free tracks.
 

@@ -179,6 +179,44 @@ about 6% more slew on these long nets than the flow's own (1.534 ns against 1.44
 rebuffer16170/A), and a repair with a margin of 3% or 8% under the limit did not clear them;
 at 10% it touched 48 nets and the router took one of them 1 mm round.
 
+The strip under the notch
+-------------------------
+
+The tree, repair, hold and port buffers took the routed strip under the notch to 0.696 against
+the target of 0.65 (pass_9), while global placement had it at 0.639. The partial blockage over
+the strip during global placement opened 80% of it. Scaled by 0.65 / 0.696 that is 74%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - strip open to global placement
+     - densities at placement (band, strip)
+     - densities routed
+     - final setup WNS / TNS, ns
+     - trial overflow, tracks
+   * - pass_9
+     - 80%
+     - 0.579, 0.639
+     - 0.613, 0.696
+     - -0.534 / -25.1
+     - 27,831
+   * - strip74, pass_10
+     - 74%
+     - 0.588, 0.604
+     - 0.626, 0.655
+     - -0.305 / -4.6
+     - 27,898
+   * - strip68
+     - 68%
+     - 0.593, 0.585
+     -
+     - -0.522 / -179.5
+     - 24,488
+
+At 74% the logic of the NVM path that left the strip also shortened the worst paths, and no pin
+was over a limit by the flow's extraction. The flow takes 74% (commit 552d8b1).
+
 Whole sign-off of pass_9 (whole-8, commit c5a51b3), from its output::
 
     PASS  antenna      1 of 1 items passed, 353 s
@@ -198,3 +236,18 @@ Whole sign-off of pass_9 (whole-8, commit c5a51b3), from its output::
 
 Hold is +0.113 ns (fast corner), IR drop 0.09%, power 252.6 mW with each SRAM at 8 mW, clock-pin
 slew 81 ps at the typical corner, and the routed cell area 0.965 mm2 (sign-off's figures).
+
+Whole sign-off of pass_10 (whole-9, commit 552d8b1), from its output::
+
+    OPEN  electrical   17 of 19 items passed, 859 s
+            fail slew/func/ss_100C_1v60: 8 pins over; worst u_nvm_port._10314_/B2 1.581 ns (at most 1.5),
+            u_nvm_port._10905_/A1 1.581 ns (at most 1.5)
+    OPEN  slack        47 of 48 items passed, 864 s
+            fail output_setup/func/ss_100C_1v60: -0.15544 ns (at least 0), u_nvm_port.dec_match$_DFF_PN0_/Q
+            to ahb_nvm_hrdata[7]; 5 of 263 endpoints miss, by 0.2682 ns in all
+    PASS  drc          3 of 3 items passed, 1891 s
+    SIGNOFF OPEN linosa_mee-base (not signed off): 27 passed; open: slack, electrical; not applicable:
+    frozen, rebuilt, levels, faults, record
+
+Setup inside the block is met there; hold is +0.161 ns, IR drop 0.09%, power 252.6 mW, and the
+routed cell area 0.968 mm2 (sign-off's figures).

@@ -82,3 +82,7 @@ pass_9,GDS and whole sign-off (whole-8),-0.534 (extracted),-25.128,0.122,27831,3
 own_9,own checks on the final layout of pass_9,,,,,,c5a51b3 main build by hand (the steps of make signoff after the sign-off run): floorplan check FAIL strip 0.696 (listed); shares 0 of 15255; scan flush 16 of 16 (141 s); four-state reset pass; clock-pin slew worst 1.032 ns slow 0.590 ns fast none over; equivalence of final.v proved (10.5 s)
 land_9,detailed route (CI: three iterations),-0.109 (placed),-1.083 (placed),0.628 (placed),27831,39,landing check of 2e2369a in a fresh clone with an empty HOME: 24 of 24 steps in 22 min; south revision placed 0.656/0.684 util 0.491 overflow 41813 setup -0.048
 signoff_10,make signoff from a clean checkout,-0.501 (sign-off),,0.113 (sign-off),,0,2e2369a in 34 min: layout identical to pass_9; SIGNOFF OPEN 28 pass (record included); open slack and electrical; own checks: floorplan FAIL strip 0.696 (listed); shares 0 of 15255; scan flush 16 of 16 (149 s); four-state pass; clock-pin slew pass; equivalence pass
+strip74,GDS,-0.305 (extracted),-4.566,0.164,27898,39,pass_9 flow with 74% of the strip under the notch open to global placement (scratch copy); placed -0.063/-0.304 hold 0.451; densities placed 0.588/0.604 routed 0.626/0.655; 0 pins over limits
+strip68,GDS,-0.522 (extracted),-179.481,0.113,24488,39,pass_9 flow with 68% of the strip open (scratch copy); placed -0.035; densities placed 0.593/0.585; not taken
+pass_10,GDS and whole sign-off (whole-9),-0.305 (extracted),-4.566,0.164,27898,39,552d8b1; identical to strip74; routed util 0.485 (0.968 mm2); densities 0.626/0.655; whole-9: SIGNOFF OPEN 27 pass; output setup -0.155 ns on 5 of 263; internal setup met; hold +0.161; 8 slew pins (worst 1.581 ns)
+own_10,own checks on the final layout of pass_10,,,,,,552d8b1 main build by hand (the steps of make signoff after the sign-off run): floorplan check FAIL strip 0.655 (listed); shares 0 of 15274; scan flush 16 of 16 (151 s); four-state reset pass; clock-pin slew worst 0.882 ns slow 0.473 ns fast none over; equivalence of final.v proved (12 s)
