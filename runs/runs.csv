@@ -86,3 +86,4 @@ strip74,GDS,-0.305 (extracted),-4.566,0.164,27898,39,pass_9 flow with 74% of the
 strip68,GDS,-0.522 (extracted),-179.481,0.113,24488,39,pass_9 flow with 68% of the strip open (scratch copy); placed -0.035; densities placed 0.593/0.585; not taken
 pass_10,GDS and whole sign-off (whole-9),-0.305 (extracted),-4.566,0.164,27898,39,552d8b1; identical to strip74; routed util 0.485 (0.968 mm2); densities 0.626/0.655; whole-9: SIGNOFF OPEN 27 pass; output setup -0.155 ns on 5 of 263; internal setup met; hold +0.161; 8 slew pins (worst 1.581 ns)
 own_10,own checks on the final layout of pass_10,,,,,,552d8b1 main build by hand (the steps of make signoff after the sign-off run): floorplan check FAIL strip 0.655 (listed); shares 0 of 15274; scan flush 16 of 16 (151 s); four-state reset pass; clock-pin slew worst 0.882 ns slow 0.473 ns fast none over; equivalence of final.v proved (12 s)
+land_10,detailed route (CI: three iterations),-0.063 (placed),-0.304 (placed),0.451 (placed),27898,39,landing check of 22f85d9 in a fresh clone with an empty HOME: 24 of 24 steps in 19 min; south revision placed 0.656/0.676 util 0.490 overflow 47724 setup -0.069; 563 of 563 pins kept
