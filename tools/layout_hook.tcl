@@ -8,3 +8,9 @@ set_signoff_parts -noise_cures 0
 proc price_repair_area {percent} {
     set_opt_config -area_per_period $percent
 }
+
+# Repair that keeps a netlist's logic: no pin swaps, no rebuilt cones, the netlist's inverters
+# and tie cells kept, so that only sizes and buffers change
+proc keep_repair_logic {} {
+    set_opt_config -keep_logic 1 -keep_tie_cells 1
+}
