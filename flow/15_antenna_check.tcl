@@ -9,7 +9,7 @@ read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 foreach lef [glob $stage_dir/lef/*.lef] {
     read_lef $lef
 }
-read_def $stage_dir/15_limits.def
+read_def $stage_dir/15_relimits.def
 check_antennas -report_file $stage_dir/15_antenna_check.rpt
 # With nothing over a limit no report is written; the log's count says so.
 if {![file exists $stage_dir/15_antenna_check.rpt]} {

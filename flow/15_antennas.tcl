@@ -1,7 +1,7 @@
 # Diodes for the nets that OpenROAD's antenna check finds over a limit
 source [file join [file dirname [info script]] backend.tcl]
 
-load_corner_stage 15_limits {slow fast}
+load_corner_stage 15_relimits {slow fast}
 set_routing_layers -signal $signal_layers -clock $signal_layers
 load_tree_timing func
 set block [ord::get_db_block]

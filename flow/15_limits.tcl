@@ -9,6 +9,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $stage_dir/eco_parasitics/parasitics/[regsub {^.*__} [dict get $corner_cells $corner] {}].spef
 }
 load_tree_timing func
+switch_test_controls
 set block [ord::get_db_block]
 
 report_corners "after the first round"
@@ -22,6 +23,7 @@ set ::unbuffered_ports [unbuffered_ports]
 puts "first round: [llength $::unbuffered_ports] ports without a buffer of their own"
 
 set touched 0
+set ::macro_buffers 0
 if {$limits_before > 0 || [llength $::unbuffered_ports] > 0} {
     set touched [eco_round "ECO limits" {
         foreach port $::unbuffered_ports {
@@ -29,6 +31,7 @@ if {$limits_before > 0 || [llength $::unbuffered_ports] > 0} {
                 -net [get_nets -of_objects [get_ports $port]] -buffer_name port_buffer -net_name port_net]
             [[ord::get_db_block] findInst [get_full_name $buffer]] setDoNotTouch 1
         }
+        set ::macro_buffers [buffer_macro_outputs $::stage_dir/15_limits_first.rpt]
         repair_design
     } $stage_dir/15_limits_drc.rpt]
 }
@@ -49,6 +52,7 @@ write_figures $stage_dir/15_limits.rpt [list \
     setup_wns_before_ns [format %.3f $setup_before] \
     limit_pins_before $limits_before \
     ports_buffered [llength $::unbuffered_ports] \
+    macro_outputs_buffered $::macro_buffers \
     ports_unbuffered_after $ports_after \
     nets_touched $touched \
     diodes $diodes \

@@ -47,6 +47,7 @@ report_clock_skew -corner slow -digits 3 > $stage_dir/final_clocks.rpt
 report_clock_latency -corner slow -digits 3 >> $stage_dir/final_clocks.rpt
 report_clock_skew -corner fast -digits 3 >> $stage_dir/final_clocks.rpt
 report_clock_latency -corner fast -digits 3 >> $stage_dir/final_clocks.rpt
+switch_test_controls
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/final_limits.rpt
 
 write_figures $stage_dir/final.rpt [list \

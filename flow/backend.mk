@@ -48,12 +48,15 @@ $(B)/eco_parasitics/parasitics/ss_100C_1v60.spef $(B)/eco_parasitics/parasitics/
 		--out $(B)/eco_parasitics > $(B)/eco_parasitics.log 2>&1 || (tail -20 $(B)/eco_parasitics.log; exit 1)
 	test -f $(B)/eco_parasitics/parasitics/ss_100C_1v60.spef -a -f $(B)/eco_parasitics/parasitics/ff_n40C_1v95.spef
 $(eval $(call backend_stage,15_limits,15_limits.odb,$(B)/15_eco.odb $(B)/eco_parasitics/parasitics/ss_100C_1v60.spef $(B)/eco_parasitics/parasitics/ff_n40C_1v95.spef))
-# OpenROAD's antenna check stands in for the router's, which passed a net at the limit.
+# The last rounds repair on sign-off's extraction of the round before, which they run themselves.
 $(B)/15_limits.def: $(B)/15_limits.odb
-$(B)/15_antenna_check.rpt: $(B)/15_limits.def flow/15_antenna_check.tcl $(SRAM_LEFS)
+$(eval $(call backend_stage,15_relimits,15_relimits.odb,$(B)/15_limits.odb signoff/linosa_mee.toml signoff/linosa_mee.limits.toml design.json))
+# OpenROAD's antenna check stands in for the router's, which passed a net at the limit.
+$(B)/15_relimits.def: $(B)/15_relimits.odb
+$(B)/15_antenna_check.rpt: $(B)/15_relimits.def flow/15_antenna_check.tcl $(SRAM_LEFS)
 	openroad -no_init -threads 8 -exit flow/15_antenna_check.tcl > $(B)/15_antenna_check.log 2>&1 || (tail -20 $(B)/15_antenna_check.log; exit 1)
 	test -f $@
-$(eval $(call backend_stage,15_antennas,15_antennas.odb,$(B)/15_limits.odb $(B)/15_antenna_check.rpt))
+$(eval $(call backend_stage,15_antennas,15_antennas.odb,$(B)/15_relimits.odb $(B)/15_antenna_check.rpt))
 $(eval $(call backend_stage,16_finish,final.odb,$(B)/15_antennas.odb))
 
 $(B)/14_slow.spef $(B)/14_fast.spef: $(B)/14_detail_route.odb

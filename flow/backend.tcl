@@ -264,6 +264,14 @@ proc eco_round {label edits report} {
     return [llength [dict keys $touched]]
 }
 
+# Test controls in limit checks
+# Each mode holds scan_en and scan_mode constant, and the timer then checks no slew or load on
+# their nets, but sign-off does: scan_mode's net to the macros' selects ran 2.8 mm behind one
+# buffer at 1.739 ns (run r19). Limit checks and their repairs lift that case analysis.
+proc switch_test_controls {} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+
 # Pins over the slew and load limits at a corner, from a report of the violators
 proc limit_violations {corner file} {
     report_check_types -max_slew -max_capacitance -corner $corner -violators > $file
@@ -276,6 +284,69 @@ proc limit_violations {corner file} {
     }
     close $handle
     return $count
+}
+
+# Macro outputs over their load limit
+# The SRAM views limit their data outputs to 27.56 fF, and repair buffers no net that a macro
+# drives. In the revision, setup repair put the first gate behind six outputs of the lower check
+# macro 480 um away, up to 77.9 fF (whole-south-1). Each macro output in the report of violators
+# gets a buffer just outside the macro's halo in front of its pin; the repair that follows takes
+# the rest of the net. A pin in several reports gets one buffer. Returns the number of buffers.
+set macro_output_buffer sky130_fd_sc_hd__buf_4
+proc buffer_macro_outputs {reports} {
+    global macro_halo macro_output_buffer
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set buffered 0
+    set done [dict create]
+    foreach report $reports {
+        set section ""
+        set file [open $report]
+        while {[gets $file line] >= 0} {
+            if {[regexp {^max (\S+)} $line -> name]} {
+                set section $name
+                continue
+            }
+            if {$section ne "capacitance" || ![string match "*(VIOLATED)*" $line]} {
+                continue
+            }
+            if {![regexp {^(\S+)/([^/\s]+)\s} $line -> inst_name pin_name]} {
+                error "limit report: no pin in a violation: $line"
+            }
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set iterm [$inst findITerm $pin_name]
+            if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [dict exists $done $inst_name/$pin_name]} {
+                continue
+            }
+            dict set done $inst_name/$pin_name 1
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                error "macro output $inst_name/$pin_name has no pin shape"
+            }
+            set box [$inst getBBox]
+            set out [expr {round(($macro_halo + 2) * $units)}]
+            set gaps [dict create \
+                south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}] \
+                west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}]]
+            set side [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+            switch $side {
+                south { set y [expr {[$box yMin] - $out}] }
+                north { set y [expr {[$box yMax] + $out}] }
+                west { set x [expr {[$box xMin] - $out}] }
+                east { set x [expr {[$box xMax] + $out}] }
+            }
+            insert_buffer -buffer_cell $macro_output_buffer -net [get_nets -of_objects [sta::find_pin $inst_name/$pin_name]] \
+                -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+                -buffer_name macro_out -net_name macro_out_net
+            incr buffered
+        }
+        close $file
+    }
+    puts "macro outputs buffered: $buffered"
+    return $buffered
 }
 
 # Parasitics of each corner from the routed wires, read back for timing
