@@ -49,15 +49,24 @@ $(B)/lib/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/
 # The south-edge revision places the base's netlist again inside the base's outline, so it
 # takes the base's synthesis, outline figures and placed pins and never rebuilds them itself.
 ifeq ($(VARIANT),south)
-REVISION_INPUTS := $(BASE)/outline.tcl $(BASE)/8_detail_place.def
+# It places the base's routed logic again (BASE_NETLIST_STAGE, the final layout by default), so
+# that its logic stays the base's; synthesis's netlist stays the reference of its checks.
+BASE_NETLIST_STAGE ?= final
+REVISION_INPUTS := $(BASE)/outline.tcl $(BASE)/8_detail_place.def $(B)/1_base_logic.v
 
-$(BASE)/1_synth.v $(REVISION_INPUTS):
-	@echo "$@ is missing: build the base first (make VARIANT=base place)"
+$(BASE)/1_synth.v $(BASE)/outline.tcl $(BASE)/8_detail_place.def $(BASE)/$(BASE_NETLIST_STAGE).v:
+	@echo "$@ is missing: build the base first (make VARIANT=base final)"
 	@exit 1
 
 $(B)/1_synth.v: $(BASE)/1_synth.v
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(B)/1_base_logic.inputs: flow/base_logic.tcl $(LAYOUT_INPUTS) $(BASE)/$(BASE_NETLIST_STAGE).v FORCE
+	$(record_inputs)
+
+$(B)/1_base_logic.v: $(B)/1_base_logic.inputs
+	BASE_NETLIST=$(CURDIR)/$(BASE)/$(BASE_NETLIST_STAGE).v $(call layout,flow/base_logic.tcl,$(B)/1_base_logic.log) > /dev/null || (tail -20 $(B)/1_base_logic.log; exit 1)
 
 # Pins of the two revisions, placed by default; PINS_STAGE=final compares the routed layouts.
 PINS_STAGE ?= 8_detail_place

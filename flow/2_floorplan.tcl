@@ -1,17 +1,20 @@
 # Outline, macros, pins and blockages
 source [file join [file dirname [info script]] load.tcl]
 
+# Variant
+# The south-edge revision reads the base's routed logic, less taps, diodes, buffers and scan
+# wiring, in place of synthesis's netlist (base_logic.tcl).
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
+set netlist [expr {$variant eq "south" ? "1_base_logic.v" : "1_synth.v"}]
+
 load_libraries
-read_verilog $stage_dir/1_synth.v
+read_verilog $stage_dir/$netlist
 link_design $design
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set site_width 0.46
 set row_height 2.72
-
-# Variant
-set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
 
 # Cell area, with every flop counted as its scan twin
 set cell_area 0.0

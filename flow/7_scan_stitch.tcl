@@ -191,35 +191,68 @@ proc separate_shares {chain} {
     return $chain
 }
 
-# Chains: the core domain is cut into strips of equal count from west to east
-set core_flops [lsort -integer -index 1 [lmap flop [dict get $domains {clk rise}] { list $flop {*}[centre $flop] }]]
-set core_chains [expr {$chain_count - 1}]
-set chains {}
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * [llength $core_flops] / $core_chains}]
-    set last [expr {($chain + 1) * [llength $core_flops] / $core_chains - 1}]
-    lappend chains [safe_end [loop_order [lmap entry [lrange $core_flops $first $last] { lindex $entry 0 }]]]
-}
-set chains [linsert $chains $ring_chain [safe_end [loop_order [dict get $domains {clk_ring rise}]]]]
+# The south-edge revision places the base's routed logic again and keeps its chains, in the
+# order that its netlist was read with (base_logic.tcl), so that the frozen check finds the same
+# scan wiring in both revisions. Every other layout orders its own chains by location.
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
+if {$variant eq "south"} {
+    set chains [lrepeat $chain_count {}]
+    set listed [dict create]
+    set file [open $stage_dir/base_scan_order.txt]
+    while {[gets $file line] >= 0} {
+        if {![regexp {^(\d+) (\S+)$} $line -> chain name]} {
+            error "base scan order: unread line: $line"
+        }
+        set flop [$block findInst $name]
+        if {$flop eq "NULL" || [$flop findITerm SCD] eq "NULL"} {
+            error "base scan order: no scan flop $name"
+        }
+        if {[dict exists $listed $name]} {
+            error "base scan order: $name listed twice"
+        }
+        dict set listed $name 1
+        lset chains $chain [concat [lindex $chains $chain] [list $flop]]
+    }
+    close $file
+    dict for {domain flops} $domains {
+        foreach flop $flops {
+            if {![dict exists $listed [$flop getName]]} {
+                error "base scan order: [$flop getName] is in no chain"
+            }
+        }
+    }
+    puts "scan chains: the base's order, [dict size $listed] flops"
+} else {
+    # Chains: the core domain is cut into strips of equal count from west to east
+    set core_flops [lsort -integer -index 1 [lmap flop [dict get $domains {clk rise}] { list $flop {*}[centre $flop] }]]
+    set core_chains [expr {$chain_count - 1}]
+    set chains {}
+    for {set chain 0} {$chain < $core_chains} {incr chain} {
+        set first [expr {$chain * [llength $core_flops] / $core_chains}]
+        set last [expr {($chain + 1) * [llength $core_flops] / $core_chains - 1}]
+        lappend chains [safe_end [loop_order [lmap entry [lrange $core_flops $first $last] { lindex $entry 0 }]]]
+    }
+    set chains [linsert $chains $ring_chain [safe_end [loop_order [dict get $domains {clk_ring rise}]]]]
 
-# Share separation along the chains
-foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
-        set flop_label($inst) [share_label [$inst getName]]
-        set flop_cone($inst) [data_labels $inst]
+    # Share separation along the chains
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] ne "NULL"} {
+            set flop_label($inst) [share_label [$inst getName]]
+            set flop_cone($inst) [data_labels $inst]
+        }
     }
-}
-set separated {}
-set joined 0
-foreach chain $chains {
-    set count [llength $chain]
-    for {set i 1} {$i < $count} {incr i} {
-        incr joined [joins [lindex $chain [expr {$i - 1}]] [lindex $chain $i]]
+    set separated {}
+    set joined 0
+    foreach chain $chains {
+        set count [llength $chain]
+        for {set i 1} {$i < $count} {incr i} {
+            incr joined [joins [lindex $chain [expr {$i - 1}]] [lindex $chain $i]]
+        }
+        lappend separated [safe_end [separate_shares $chain]]
     }
-    lappend separated [safe_end [separate_shares $chain]]
+    set chains $separated
+    puts "scan chains: $joined neighbours that joined two shares, moved apart"
 }
-set chains $separated
-puts "scan chains: $joined neighbours that joined two shares, moved apart"
 
 # Drops a net that drives nothing any more, with the cells that only fed it.
 proc drop_dead {net} {

@@ -64,6 +64,7 @@ proc load_corner_stage {name corners} {
     if {[info exists ::env(LAYOUT_HOOK)]} {
         source $::env(LAYOUT_HOOK)
     }
+    keep_variant_logic
 }
 
 # The database keeps the macro masters of the placement, which was read without antenna values,

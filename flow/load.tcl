@@ -19,6 +19,17 @@ proc load_libraries {} {
     }
 }
 
+# The south-edge revision places the base's routed logic again, and its repairs keep that logic:
+# sign-off's frozen check allows only sizes, buffers, inverter pairs, cloned gates and swaps of
+# like pins against the base.
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
+proc keep_variant_logic {} {
+    global variant
+    if {$variant eq "south"} {
+        keep_repair_logic
+    }
+}
+
 proc load_stage {name} {
     global stage_dir
     load_libraries
@@ -26,6 +37,7 @@ proc load_stage {name} {
     if {[info exists ::env(LAYOUT_HOOK)]} {
         source $::env(LAYOUT_HOOK)
     }
+    keep_variant_logic
 }
 
 proc load_timing {mode} {

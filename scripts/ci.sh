@@ -88,6 +88,9 @@ step equiv_bad make equiv-bad NETLIST=build/linosa_mee-base/14_detail_route.v
 step routed_shares scripts/pending_gate.py routed_shares -- \
     python3 scripts/check_shares.py build/linosa_mee-base/14_detail_route.v
 
+# The revision places the base's routed logic again; CI's base is routed to its capped detailed
+# route only, so the revision reads that netlist.
+export BASE_NETLIST_STAGE=14_detail_route
 step flow_south make VARIANT=south groute
 step check_floorplan_south scripts/pending_gate.py check_floorplan_south -- \
     python3 scripts/check_floorplan.py --variant south --def build/linosa_mee-south/8_detail_place.def \
