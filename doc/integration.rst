@@ -115,8 +115,9 @@ findings to ``build/linosa_mee-VARIANT/views/check.rpt``. On views_1 it passed w
      - no ``source``, no flow procedure or variable, only SDC commands; every port with a
        budget or a case value; budgets against sign-off's ``[[timing.port]]``
      - 2,371 commands in each mode; 651 ports with budgets; none gives the top less than
-       sign-off's limits (``scan_in[15]`` and ``scan_out[15]`` give it more in func mode: 16 of
-       40 ns on ``clk_ring`` against 4.5)
+       sign-off's limits (``scan_in[15]`` and ``scan_out[15]`` gave it more in func mode: 16 of
+       40 ns on ``clk_ring`` against 4.5; the scan ports now have 0 ns in func mode, where they
+       carry nothing and sign-off sets no limit)
    * - all together
      - netlist, SPEF and SDC of each mode read and timed in OpenSTA at each corner, with the
        kit's libraries
@@ -835,11 +836,11 @@ driven by ``sky130_fd_sc_hd__buf_4`` and each port loaded with 10 fF.
      - 16 ns
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``clk``
-     - 4.5 ns (not used)
+     - 0 ns (not used; the block takes the whole period)
      - 16 ns
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``clk_ring``
-     - 16 ns (not used)
+     - 0 ns (not used; the block takes the whole period)
      - 16 ns
    * - ``scan_en``, ``scan_mode``
      - 
@@ -933,8 +934,8 @@ Shift mode: ``scan_mode`` and ``scan_en`` high, both clocks at 40 ns, every port
 budget. ``scan_mode`` deselects the ten SRAM macros, so a shift cannot write them (the sweep after
 the next ``rst_n`` clears them anyway). Clock gates shift through their test enable
 (``scan_en``). In functional operation both must be held low. ``scan_out`` is tied low in the RTL
-and connected by scan insertion; the revision is stitched again, so its chain order, and with it
-the patterns, may differ from the base's. A full load takes 1,029 cycles, 41.2 us at 40 ns.
+and connected by scan insertion; the revision keeps the base's chains, so both revisions take
+the same patterns. A full load takes 1,029 cycles, 41.2 us at 40 ns.
 
 What the ports need from the top
 --------------------------------
