@@ -51,8 +51,10 @@ step check_views make VARIANT="$variant" check-views
 step check_views_bad make VARIANT="$variant" check-views-bad
 
 # Sign-off command, every check
+# It takes SIGNOFF_JOBS cores (8 unless given), so that a layout run can go beside it.
+jobs=${SIGNOFF_JOBS:-8}
 # Only SIGNOFF PASS counts here; OPEN, with every miss on the pending list, is still a failure.
-step signoff bash -c "signoff run $config -D variant=$variant --out build/signoff/linosa_mee-$variant | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
+step signoff bash -c "signoff run $config -D variant=$variant -j $jobs --out build/signoff/linosa_mee-$variant | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
 
 # Own checks on the routed design
 step check_floorplan python3 scripts/check_floorplan.py --variant "$variant" --def "$stage/final.def" \
