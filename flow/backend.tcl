@@ -323,6 +323,18 @@ proc buffer_macro_outputs {reports} {
                 continue
             }
             dict set done $inst_name/$pin_name 1
+            # An output that a buffer of an earlier round already drives alone stays as it is:
+            # the legalizer found no nearer place for that buffer.
+            set loads {}
+            foreach load [[$iterm getNet] getITerms] {
+                if {$load ne $iterm} {
+                    lappend loads [[$load getInst] getName]
+                }
+            }
+            if {[llength $loads] == 1 && [string match macro_out* [lindex $loads 0]]} {
+                puts "macro output $inst_name/$pin_name: its buffer [lindex $loads 0] stands where the legalizer put it"
+                continue
+            }
             lassign [$iterm getAvgXY] found x y
             if {!$found} {
                 error "macro output $inst_name/$pin_name has no pin shape"
