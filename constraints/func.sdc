@@ -28,11 +28,7 @@ port_budget $core_side 4.5 {rst_n}
 port_budget $ring_side 16.0 {rst_ring_n}
 
 # Scan ports
-# They carry nothing in this mode: with scan_en held low no register takes its scan data, and
-# scan_out is the last register of a chain. The equivalence check of the routed netlist with scan
-# held off shows that no register and no output depends on scan_in. They stay timed, from the
-# registers' clock with no external budget, so that repair spends nothing on them; in shift mode
-# they have the 16 ns scan budget. With the bus budget here, the revision's scan_in[1], whose
-# chain starts 2 mm from its pin, missed by 0.324 ns in this mode (whole-south-1).
-port_budget $core_side 0.0 $core_scan_ports
-port_budget $ring_side 0.0 $ring_scan_ports
+# They carry nothing in this mode but stay timed, with the bus budget on clk and the ring budget
+# on clk_ring.
+port_budget $core_side 4.5 $core_scan_ports
+port_budget $ring_side 16.0 $ring_scan_ports

@@ -74,12 +74,11 @@ name = "rst_ring_n"
 modes = ["func"]
 input_ns = [0.0, 16.0]
 
-# The scan ports carry nothing in func mode, so the block takes the whole period for them.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = "*"
