@@ -115,9 +115,8 @@ findings to ``build/linosa_mee-VARIANT/views/check.rpt``. On views_1 it passed w
      - no ``source``, no flow procedure or variable, only SDC commands; every port with a
        budget or a case value; budgets against sign-off's ``[[timing.port]]``
      - 2,371 commands in each mode; 651 ports with budgets; none gives the top less than
-       sign-off's limits (``scan_in[15]`` and ``scan_out[15]`` gave it more in func mode: 16 of
-       40 ns on ``clk_ring`` against 4.5; the scan ports now have 0 ns in func mode, where they
-       carry nothing and sign-off sets no limit)
+       sign-off's limits (``scan_in[15]`` and ``scan_out[15]`` give it more in func mode: 16 of
+       40 ns on ``clk_ring`` against 4.5)
    * - all together
      - netlist, SPEF and SDC of each mode read and timed in OpenSTA at each corner, with the
        kit's libraries
@@ -836,11 +835,11 @@ driven by ``sky130_fd_sc_hd__buf_4`` and each port loaded with 10 fF.
      - 16 ns
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``clk``
-     - 0 ns (not used; the block takes the whole period)
+     - 4.5 ns (not used)
      - 16 ns
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``clk_ring``
-     - 0 ns (not used; the block takes the whole period)
+     - 16 ns (not used)
      - 16 ns
    * - ``scan_en``, ``scan_mode``
      - 
