@@ -122,3 +122,10 @@ whole-south-1,whole sign-off (south revision),-0.324 (sign-off),,0.123 (sign-off
 land_12,detailed route (CI: three iterations),-0.030 (placed),,0.341 (placed),28391,,landing check of 555f597 in a fresh clone with an empty HOME: 30 of 30 steps in 24 min beside a release sign-off run
 release-base,release sign-off (base),-0.425 (sign-off),,0.156 (sign-off),,0,signoff run --release on layout pass_11 at 555f597: SIGNOFF FAIL; 29 pass (record within 2% of whole-10); slack failed
 release-south,release sign-off (south revision),-0.324 (sign-off),,0.123 (sign-off),,0,signoff run --release on layout south_12 at 555f597: SIGNOFF FAIL; 28 pass (record within 2% of whole-south-1); frozen logic slack and electrical failed
+r19,GDS and sign-off subset,-0.233 (sign-off),,0.105 (sign-off),,0,flow of 071c670 with the test controls lifted in the limit rounds (scratch copy; base 8 threads); own -0.424/-8.437; limit rounds 4/3/0 pins; sign-off electrical pass (chk-base4); output setup -0.233 on 8 outputs; ahb_nvm_hwdata to the NVM queue -0.043 on 4; before the test-control fix electrical failed on scan_mode (1.739 ns); routed densities 0.629/0.652; taken
+r19-south-a,GDS,-0.679 (extracted),-33.734,0.114,,0,revision from the base's routed logic (first try; 20 um check channel; limit round on the router's extraction); check macro outputs still over (buffers legalized 250 to 340 um away); not judged at sign-off
+r19-south-b,GDS and sign-off subset,-1.056 (extracted),-49.983,0.109,,0,r19-south-a with the base's 40 um channel over the lower check macro; check macro outputs buffered 16 um away and none over; routed band 0.669 (fresh reading S8); sign-off frozen: every item passes (chk-south-frozen); channel not taken
+r21,GDS (stopped in the last limit round),-0.754 (sign-off extraction),-25.7,0.099,,0,revision from the base's routed logic with the 20 um channel and the limit rounds (flow of 828dff2); rounds 17/11/7 pins at the slow corner; only the 7 check macro outputs left; each round chained another buffer on them (mended in 33b088d); stopped
+land_13,detailed route (CI: three iterations),-0.030 (placed),,0.341 (placed),28391,,landing check of ee06177 in a fresh clone with an empty HOME: 30 of 30 steps in 31 min beside a make signoff run; the revision placed from the base's capped route
+signoff_11,make signoff from a clean checkout (base),-0.425 (sign-off),,0.156 (sign-off),,0,ee06177 at 8 layout threads and 6 sign-off cores (52 min): final DEF byte for byte that of pass_11; SIGNOFF OPEN 28 pass (slack open as whole-10); views checked (pass and four planted faults caught); own checks 10 pass; floorplan fails on the strip 0.650 (listed)
+signoff_south_1,make signoff from a clean checkout (south revision),-0.775 (sign-off),,,,0,ee06177 after signoff_11 in the same checkout; revision placed from the base's routed logic; frozen logic passes (the row then still listed); electrical open (6 check macro outputs up to 55.1 fF; 7 slew pins up to 1.823 ns); slack open (-0.775 on 265; outputs -0.167 on 13); routed 0.667/0.653 (utilization 0.542)
