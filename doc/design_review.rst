@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started. Each row is a fault shown with a concrete case. Rows R1 to R10 come from that review, S1 to S5 from a second reading of the plan, S6 and S7 from a fresh reading of the south-edge revision's own macro plan, P1 to P3 from the protocol models and the first bench runs, and L1 to L13 from the layout trials and the full passes. Bench runs are those of the top-level testbench.
+The plan was reviewed against the requirements before design work started. Each row is a fault shown with a concrete case. Rows R1 to R10 come from that review, S1 to S5 from a second reading of the plan, S6 and S7 from a fresh reading of the south-edge revision's own macro plan, S8 from a fresh reading of a trial amendment to it, P1 to P3 from the protocol models and the first bench runs, and L1 to L15 from the layout trials and the full passes. Bench runs are those of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -97,6 +97,11 @@ The plan was reviewed against the requirements before design work started. Each 
      - moderate
      - The met5 offset counts from the die's south edge, so both revisions have their straps at the same places (the base's offset is unchanged). The reading also noted that the check macro's channel and bank 3's gap sit at the floorplan check's 20 um minimum, that the east NVM pins stay clear of the row's end, and that the revision keeps 7 rows below the upper row against the base's 18.
      - View check of each revision's abstract; pin check between the revisions
+   * - S8
+     - A fresh reading of a trial amendment, the base's 40 um channel over the revision's lower check macro with rows between the two check macros, found that it did give each output a buffer 16 um away, but the routed band stood at 0.669 against 0.65, the upper check macro's higher top put 12 NVM pins in front of the row end's mouth, and the strip's 70% opening had been set for the old geometry.
+     - serious
+     - The amendment was not taken (run r19). The check macro's outputs over their load limit stay listed with the three attempts (run record "Last limit repairs, the revision's logic and its check macro").
+     - Floorplan check on the revision's routed layout, sign-off electrical
    * - P1
      - A block read ahead before a key commit answered a later beat of the same burst with data decrypted under the old key (counterexample of the message model).
      - serious
@@ -177,3 +182,13 @@ The plan was reviewed against the requirements before design work started. Each 
      - major
      - Placement and its repair time the bus ports' read data and responses with 0.5 ns less budget. Regions for the port at its pins overflowed global routing (runs r1 to r5), and an earlier clock for the launch registers broke the clock-pin slew limit (run r9).
      - Sign-off slack
+   * - L14
+     - ``scan_mode`` reached the RAM controller's macro selects over 2.8 mm behind one buf_8, 1.739 ns against the 1.5 ns limit at sign-off. Each mode holds the test controls constant, so the flow's timer checked no limit on their nets (run r19).
+     - major
+     - The limit rounds and the flow's final limit report lift the case analysis on ``scan_en`` and ``scan_mode``, and the last ECO stage repeats the limit round on sign-off's extraction until nothing is over (run record "Last limit repairs, the revision's logic and its check macro").
+     - Sign-off electrical
+   * - L15
+     - The revision rebuilt its own cones in setup repair and restitched its chains, so sign-off's frozen logic found 15,480 changes against the base although the two netlists are equal (whole-south-1).
+     - major
+     - The revision places the base's routed netlist without its taps, diodes and buffers, keeps the base's chains and repairs only by sizing and buffering. Frozen logic then passes (run r19).
+     - Sign-off frozen logic, equivalence with the base
