@@ -120,7 +120,9 @@ The revision's whole sign-off:
          fail setup/func/ss_100C_1v60: -0.77498 ns, u_ram_ctrl.u_bank0_lo.u_macro/dout0[13] to u_ram_ctrl.held_data[13]$_DFFE_PN0P_/D; 265 of 31334 endpoints miss
          fail output_setup/func/ss_100C_1v60: -0.1672 ns, u_nvm_port.ap_slot[2]$_DFFE_PN0P_/Q to ahb_nvm_hrdata[48]; 13 of 263 endpoints miss
 
-Frozen logic now holds; the row is gone from the pending list. The limit rounds left two repair
+Frozen logic now holds; the row is gone from the pending list. Recorded again on the same layout
+with that list (whole-south-2 at ee5a94c, 12 cores, 28 minutes), the revision's whole sign-off is
+SIGNOFF OPEN with 27 checks passing and slack and electrical open. The limit rounds left two repair
 nets that the router took about 2.4 mm round through the upper row's gaps for 0.46 mm, which the
 repair does not see from its own estimate, and five tied port 1 address pins of ``u_bank1_hi`` on
 one tie net: like the test controls, a tie net is constant, so the flow's timer does not check

@@ -129,3 +129,4 @@ r21,GDS (stopped in the last limit round),-0.754 (sign-off extraction),-25.7,0.0
 land_13,detailed route (CI: three iterations),-0.030 (placed),,0.341 (placed),28391,,landing check of ee06177 in a fresh clone with an empty HOME: 30 of 30 steps in 31 min beside a make signoff run; the revision placed from the base's capped route
 signoff_11,make signoff from a clean checkout (base),-0.425 (sign-off),,0.156 (sign-off),,0,ee06177 at 8 layout threads and 6 sign-off cores (52 min): final DEF byte for byte that of pass_11; SIGNOFF OPEN 28 pass (slack open as whole-10); views checked (pass and four planted faults caught); own checks 10 pass; floorplan fails on the strip 0.650 (listed)
 signoff_south_1,make signoff from a clean checkout (south revision),-0.775 (sign-off),,,,0,ee06177 after signoff_11 in the same checkout; revision placed from the base's routed logic; frozen logic passes (the row then still listed); electrical open (6 check macro outputs up to 55.1 fF; 7 slew pins up to 1.823 ns); slack open (-0.775 on 265; outputs -0.167 on 13); routed 0.667/0.653 (utilization 0.542)
+whole-south-2,whole sign-off (south revision),-0.775 (sign-off),,0.106 (sign-off),,0,ee5a94c with --record on the layout of signoff_south_1 (12 cores; 28 min): SIGNOFF OPEN 27 pass; frozen passes; slack and electrical open and listed; power 260.1 mW; die 5,261,835 um2
