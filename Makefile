@@ -62,11 +62,15 @@ $(B)/1_synth.v: $(BASE)/1_synth.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(B)/1_base_logic.inputs: flow/base_logic.tcl $(LAYOUT_INPUTS) $(BASE)/$(BASE_NETLIST_STAGE).v FORCE
+# REVISION_SIZES = synthesis (the default) starts each cell from synthesis's drive, and base keeps
+# the base's sizes (flow/base_logic.tcl).
+REVISION_SIZES ?= synthesis
+PARAMS += REVISION_SIZES=$(REVISION_SIZES)
+$(B)/1_base_logic.inputs: flow/base_logic.tcl $(LAYOUT_INPUTS) $(BASE)/$(BASE_NETLIST_STAGE).v $(BASE)/1_synth.v FORCE
 	$(record_inputs)
 
 $(B)/1_base_logic.v: $(B)/1_base_logic.inputs
-	BASE_NETLIST=$(CURDIR)/$(BASE)/$(BASE_NETLIST_STAGE).v $(call layout,flow/base_logic.tcl,$(B)/1_base_logic.log) > /dev/null || (tail -20 $(B)/1_base_logic.log; exit 1)
+	REVISION_SIZES=$(REVISION_SIZES) SYNTH_NETLIST=$(CURDIR)/$(BASE)/1_synth.v BASE_NETLIST=$(CURDIR)/$(BASE)/$(BASE_NETLIST_STAGE).v $(call layout,flow/base_logic.tcl,$(B)/1_base_logic.log) > /dev/null || (tail -20 $(B)/1_base_logic.log; exit 1)
 
 # Pins of the two revisions, placed by default; PINS_STAGE=final compares the routed layouts.
 PINS_STAGE ?= 8_detail_place

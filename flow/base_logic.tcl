@@ -174,5 +174,152 @@ foreach inst [$block getInsts] {
 }
 
 puts "base netlist: $scan_flops flops in $chain_count chains, $dropped inverters on scan wires dropped"
+
+# Constant inputs of the macros
+# Synthesis shares one constant among registers' data pins and several macros' unused port 1
+# pins, through the base's repair inverters. The flow's timer does not time a constant net, so
+# its repairs leave such a net as long as placement makes it, while sign-off checks its slew
+# (1.808 ns at five port 1 address pins of u_bank1_hi in signoff_south_1). Each constant macro
+# input gets a tie cell of its own, which placement puts beside its pin: a cloned constant.
+set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+proc constant_value {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match "*__conb_*" $master]} {
+            return [expr {[[$iterm getMTerm] getName] eq "HI" ? 1 : 0}]
+        }
+        if {[inverter $inst]} {
+            set value [constant_value [[$inst findITerm A] getNet]]
+            return [expr {$value eq "" ? "" : 1 - $value}]
+        }
+        return ""
+    }
+    return ""
+}
+set ties_added 0
+set touched {}
+set tied_pins 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set value [constant_value $net]
+        if {$value eq ""} {
+            continue
+        }
+        incr tied_pins
+        # A tie of its own already
+        set drivers [lmap t [$net getITerms] { expr {[$t isOutputSignal] ? [[$t getInst] getMaster] : [continue]} }]
+        if {[llength [$net getITerms]] == 2 && [[lindex $drivers 0] getName] eq "sky130_fd_sc_hd__conb_1"} {
+            continue
+        }
+        set pin [string map {[ _ ] ""} [[$iterm getMTerm] getName]]
+        set name "[$inst getName]_tie_$pin"
+        set tie [odb::dbInst_create $block $tie_master $name]
+        set tie_net [odb::dbNet_create $block ${name}_net]
+        [$tie findITerm [expr {$value ? "HI" : "LO"}]] connect $tie_net
+        $iterm disconnect
+        $iterm connect $tie_net
+        lappend touched [$net getName]
+        incr ties_added
+    }
+}
+# Inverters and ties that drove only those pins
+set swept 0
+while {[llength $touched]} {
+    set touched [lassign $touched name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        continue
+    }
+    set iterms [$net getITerms]
+    set loads [lmap t $iterms { expr {[$t isOutputSignal] ? [continue] : $t} }]
+    set drivers [lmap t $iterms { expr {[$t isOutputSignal] ? [$t getInst] : [continue]} }]
+    if {[llength $loads] || [llength $drivers] != 1} {
+        continue
+    }
+    set inst [lindex $drivers 0]
+    if {![inverter $inst] && ![string match "*__conb_*" [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[inverter $inst]} {
+        lappend touched [[[$inst findITerm A] getNet] getName]
+    }
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $inst
+    incr swept
+}
+puts "base netlist: $tied_pins constant macro pins, $ties_added ties added, $swept cells left without loads removed"
+
+# Sizes
+# The base's sizes were chosen for the base's placement, and the revision's repairs add their own
+# on top of them (routed cell area 1.023 mm2 against the base's 0.969 in signoff_south_1). With
+# REVISION_SIZES = synthesis, each cell that synthesis also made takes synthesis's drive again
+# (a register keeps its scan flavour), and each cell of the base's repairs the smallest drive of
+# its function; the revision's repairs then size for its own placement.
+if {[info exists ::env(REVISION_SIZES)] && $::env(REVISION_SIZES) eq "synthesis"} {
+    set synth_master [dict create]
+    set file [open $::env(SYNTH_NETLIST)]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*(sky130_fd_sc_hd__\S+)\s+(\\\S+|\S+)\s*\(} $line -> master name]} {
+            dict set synth_master [string map {\\ ""} $name] $master
+        }
+    }
+    close $file
+    set db [ord::get_db]
+    proc family {master} {
+        regexp {^(.*)_([0-9]+)$} $master -> family drive
+        return [list $family $drive]
+    }
+    proc smallest {family} {
+        foreach drive {0 1 2 3 4 6 8 12 16} {
+            set master [[ord::get_db] findMaster ${family}_$drive]
+            if {$master ne "NULL"} {
+                return $master
+            }
+        }
+        return NULL
+    }
+    set from_synthesis 0
+    set smallest_drive 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match "*__conb_*" [$master getName]]} {
+            continue
+        }
+        lassign [family [$master getName]] family drive
+        set name [string map {\\ ""} [$inst getName]]
+        set target NULL
+        if {[dict exists $synth_master $name]} {
+            lassign [family [dict get $synth_master $name]] synth_family synth_drive
+            if {$synth_family eq $family || [string map {__ __s} $synth_family] eq $family} {
+                set target [$db findMaster ${family}_$synth_drive]
+                set counter from_synthesis
+            }
+        } else {
+            set target [smallest $family]
+            set counter smallest_drive
+        }
+        if {$target ne "NULL" && [$target getName] ne [$master getName]} {
+            if {![$inst swapMaster $target]} {
+                error "[$inst getName]: no swap from [$master getName] to [$target getName]"
+            }
+            incr $counter
+        }
+    }
+    puts "base netlist: $from_synthesis cells back to synthesis's drive, $smallest_drive repair cells to the smallest"
+}
 puts "base netlist: [count_cells] cells written"
 write_verilog $stage_dir/1_base_logic.v
