@@ -35,6 +35,7 @@ proc signoff_parasitics {label} {
 set figures {}
 set touched_all 0
 set macro_buffers_all 0
+set detour_buffers_all 0
 set diodes_all 0
 for {set round 1} {$round <= $relimit_rounds + 1} {incr round} {
     signoff_parasitics 15_relimits_$round
@@ -48,12 +49,16 @@ for {set round 1} {$round <= $relimit_rounds + 1} {incr round} {
     }
 
     set ::round_reports [list $stage_dir/15_relimits_${round}_slow.rpt $stage_dir/15_relimits_${round}_fast.rpt]
+    set ::round_def $stage_dir/15_relimits_$round.def
     set touched [eco_round "ECO limits round $round" {
         set ::macro_buffers [buffer_macro_outputs $::round_reports]
+        set ::detour_buffers [split_detours $::round_reports $::round_def]
         repair_design
+        free_detours
     } $stage_dir/15_relimits_drc.rpt]
     incr touched_all $touched
     incr macro_buffers_all $::macro_buffers
+    incr detour_buffers_all $::detour_buffers
     if {[check_antennas] > 0} {
         set diodes_before [count_masters $diode_cell]
         repair_antennas $diode_cell -ratio_margin $antenna_margin
@@ -66,6 +71,7 @@ set violations [count_markers $stage_dir/15_relimits_drc.rpt]
 set antennas [check_antennas -report_file $stage_dir/15_relimits_antennas.rpt]
 write_figures $stage_dir/15_relimits.rpt [list {*}$figures \
     macro_outputs_buffered $macro_buffers_all \
+    detours_buffered $detour_buffers_all \
     nets_touched $touched_all \
     diodes $diodes_all \
     router_violations $violations \

@@ -50,7 +50,7 @@ $(B)/eco_parasitics/parasitics/ss_100C_1v60.spef $(B)/eco_parasitics/parasitics/
 $(eval $(call backend_stage,15_limits,15_limits.odb,$(B)/15_eco.odb $(B)/eco_parasitics/parasitics/ss_100C_1v60.spef $(B)/eco_parasitics/parasitics/ff_n40C_1v95.spef))
 # The last rounds repair on sign-off's extraction of the round before, which they run themselves.
 $(B)/15_limits.def: $(B)/15_limits.odb
-$(eval $(call backend_stage,15_relimits,15_relimits.odb,$(B)/15_limits.odb signoff/linosa_mee.toml signoff/linosa_mee.limits.toml design.json))
+$(eval $(call backend_stage,15_relimits,15_relimits.odb,$(B)/15_limits.odb flow/route_midpoint.py signoff/linosa_mee.toml signoff/linosa_mee.limits.toml design.json))
 # OpenROAD's antenna check stands in for the router's, which passed a net at the limit.
 $(B)/15_relimits.def: $(B)/15_relimits.odb
 $(B)/15_antenna_check.rpt: $(B)/15_relimits.def flow/15_antenna_check.tcl $(SRAM_LEFS)

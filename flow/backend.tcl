@@ -362,6 +362,131 @@ proc buffer_macro_outputs {reports} {
     return $buffered
 }
 
+# Nets that the router took round a detour
+# repair_design buffers a net by its own estimate of the wires, not by the extraction read in: a
+# net that the router took round the macros' crowded gaps stays over the slew limit however often
+# it runs. In the revision two repair nets ran 2.44 and 2.39 mm for 0.46 mm between their pins,
+# round the whole upper row of macros (1.823 and 1.639 ns at sign-off, signoff_south_1), and they
+# made the worst setup paths. A load over the slew limit whose way from its driver, along the
+# routed wires of the round's DEF, is more than twice the distance and detour_min um longer gets
+# a buffer half way along that way, outside the macros and their halos
+# (flow/route_midpoint.py). Both halves are kept from the round's repair, and set free again by
+# free_detours after it. Returns the number of buffers.
+set detour_buffer sky130_fd_sc_hd__buf_8
+set detour_min 200
+set detour_nets {}
+proc split_detours {reports def} {
+    global macro_halo detour_buffer detour_min flow_dir
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set requests {}
+    set loads [dict create]
+    foreach report $reports {
+        set section ""
+        set file [open $report]
+        while {[gets $file line] >= 0} {
+            if {[regexp {^max (\S+)} $line -> name]} {
+                set section $name
+                continue
+            }
+            if {$section ne "slew" || ![string match "*(VIOLATED)*" $line]} {
+                continue
+            }
+            if {![regexp {^(\S+)/([^/\s]+)\s} $line -> inst_name pin_name]} {
+                error "limit report: no pin in a violation: $line"
+            }
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set iterm [$inst findITerm $pin_name]
+            if {$iterm eq "NULL" || [$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$net isSpecial] || [dict exists $loads "[$net getName] $inst_name/$pin_name"]} {
+                continue
+            }
+            set driver NULL
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver $other
+                }
+            }
+            if {$driver eq "NULL"} {
+                continue
+            }
+            lassign [$driver getAvgXY] found dx dy
+            lassign [$iterm getAvgXY] found_load lx ly
+            if {!$found || !$found_load} {
+                error "split_detours: no pin shape on net [$net getName]"
+            }
+            dict set loads "[$net getName] $inst_name/$pin_name" [expr {abs($dx - $lx) + abs($dy - $ly)}]
+            lappend requests "[$net getName] $dx $dy $lx $ly"
+        }
+        close $file
+    }
+    if {![llength $requests]} {
+        puts "detours: no load over the slew limit"
+        return 0
+    }
+    set keep_out {}
+    set halo [expr {round($macro_halo * $units)}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend keep_out --keep-out [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+        }
+    }
+    set answers [split [exec python3 $flow_dir/route_midpoint.py $def {*}$keep_out << [join $requests \n]] \n]
+    if {[llength $answers] != [llength $requests]} {
+        error "split_detours: [llength $requests] requests, [llength $answers] answers"
+    }
+    set buffered 0
+    foreach key [dict keys $loads] answer $answers {
+        lassign $key net_name pin
+        lassign $answer answered length x y
+        if {$answered ne $net_name} {
+            error "split_detours: asked for $net_name, answered for $answered"
+        }
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || [$net isDoNotTouch]} {
+            puts "detours: $pin, its net was split for another load this round: left to the next"
+            continue
+        }
+        set distance [dict get $loads $key]
+        set excess [expr {double($length - $distance) / $units}]
+        if {$length <= 2 * $distance || $excess <= $detour_min} {
+            puts "detours: $pin, [format %.0f [expr {double($length) / $units}]] um routed for [format %.0f [expr {double($distance) / $units}]]: left to repair"
+            continue
+        }
+        puts "detours: $pin, [format %.0f [expr {double($length) / $units}]] um routed for [format %.0f [expr {double($distance) / $units}]]: buffer at ([format %.1f [expr {double($x) / $units}]], [format %.1f [expr {double($y) / $units}]])"
+        set buffer [insert_buffer -buffer_cell $detour_buffer -load_pins [list [sta::find_pin $pin]] \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+            -buffer_name detour -net_name detour_net]
+        # Both halves keep their wires' way: the repair that follows in the round would buffer
+        # them again by its estimate, straight across the macros (2.039 ns of setup lost in trial).
+        foreach iterm [$buffer getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+                $net setDoNotTouch 1
+                lappend ::detour_nets $net
+            }
+        }
+        incr buffered
+    }
+    puts "detours: $buffered buffers"
+    return $buffered
+}
+
+proc free_detours {} {
+    foreach net $::detour_nets {
+        $net setDoNotTouch 0
+    }
+    set ::detour_nets {}
+}
+
 # Parasitics of each corner from the routed wires, read back for timing
 # Extraction drops the router's patches from the database in memory, so a stage extracts only
 # after it is saved.
