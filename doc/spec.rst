@@ -465,7 +465,7 @@ The static IR drop may be at most 3% per rail (48 mV at 1.60 V). Static analysis
 South-edge revision
 -------------------
 
-The key manager south of the block grows for a second key slot and takes a strip of 3% of H along the south edge. At the frozen H of 1996.48 um that is 59.9 um, rounded up to 23 rows of 2.72 um, which is 62.56 um. The revision keeps the base's coordinates and raises the die's south edge by the strip, while the north edge stays. The revision places the base's routed netlist again, less the cells that its own stages add back (taps, antenna diodes, the clock tree and every other buffer), and keeps the base's scan chains. Its repairs change only sizes and buffers: they swap no pins and rebuild no logic, so sign-off's frozen check can hold its logic to the base's final layout. North, west, east and notch pins keep their exact positions and layers, and the south pins keep their order.
+The key manager south of the block grows for a second key slot and takes a strip of 3% of H along the south edge. At the frozen H of 1996.48 um that is 59.9 um, rounded up to 23 rows of 2.72 um, which is 62.56 um. The revision keeps the base's coordinates and raises the die's south edge by the strip, while the north edge stays. The revision places the base's routed netlist again, less the cells that its own stages add back (taps, antenna diodes, the clock tree and every other buffer), and keeps the base's scan chains. Each cell starts from synthesis's drive (a repair cell of the base from the smallest drive of its function), and each constant input of a macro gets a tie cell of its own, a cloned constant. Its repairs change only sizes and buffers: they swap no pins and rebuild no logic, so sign-off's frozen check can hold its logic to the base's final layout. North, west, east and notch pins keep their exact positions and layers, and the south pins keep their order.
 
 The core loses 2.670 x 0.0626 = 0.167 mm2, so utilization rises by about 4 points. With the base's macro plan moved up by the strip, the whole loss falls on the band and the strip under the notch, whose free area shrinks from 1.568 to 1.399 mm2. They then place at 0.656 and 0.676 (run land_10, commit 22f85d9), over the target, which is the risk that S5 of the design review named. The first trial of both outlines, at an earlier H and before the floorplan of one region, is described in the run record "South-edge revision, first trial placement".
 

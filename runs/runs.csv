@@ -130,3 +130,7 @@ land_13,detailed route (CI: three iterations),-0.030 (placed),,0.341 (placed),28
 signoff_11,make signoff from a clean checkout (base),-0.425 (sign-off),,0.156 (sign-off),,0,ee06177 at 8 layout threads and 6 sign-off cores (52 min): final DEF byte for byte that of pass_11; SIGNOFF OPEN 28 pass (slack open as whole-10); views checked (pass and four planted faults caught); own checks 10 pass; floorplan fails on the strip 0.650 (listed)
 signoff_south_1,make signoff from a clean checkout (south revision),-0.775 (sign-off),,,,0,ee06177 after signoff_11 in the same checkout; revision placed from the base's routed logic; frozen logic passes (the row then still listed); electrical open (6 check macro outputs up to 55.1 fF; 7 slew pins up to 1.823 ns); slack open (-0.775 on 265; outputs -0.167 on 13); routed 0.667/0.653 (utilization 0.542)
 whole-south-2,whole sign-off (south revision),-0.775 (sign-off),,0.106 (sign-off),,0,ee5a94c with --record on the layout of signoff_south_1 (12 cores; 28 min): SIGNOFF OPEN 27 pass; frozen passes; slack and electrical open and listed; power 260.1 mW; die 5,261,835 um2
+t1,GDS (revision),-1.069 (flow's extraction),-115.4,0.129,,0,revision with a tie of its own at each constant macro input and the base's sizes (flow of 56b1202 at REVISION_SIZES=base; four threads); first build stopped at sign-off's extraction (55 tie nets named as their ties had no parasitics); routed band 0.668 and strip 0.668 at detailed route
+t2,GDS (revision),-1.520 (flow's extraction),-16.9,0.141,,0,t1 with synthesis's sizes (flow of 56b1202); 7106 cells back to synthesis's drive and 5635 repair cells to the smallest; band 0.650 and strip 0.646 at detailed route; sign-off --only frozen passes (5 of 5)
+t3,last limit rounds (revision),-0.614 (sign-off extraction),-65.4,0.131,,0,the detour buffers of f58681c on the 15_limits database of signoff_south_1; first build without keeping the halves from the round's repair read -2.039 ns; the two detoured nets split in round 1 and no slew pin left
+t4,GDS (revision),-0.613 (sign-off),-10,0.147 (sign-off),,0,the last limit rounds of f58681c on t2's 15_limits database (four threads); sign-off --only slack,electrical,frozen: frozen passes; setup -0.613 ns on 42 endpoints (key_data to the key store); output setup passes; electrical: 7 check macro outputs over their load limit (up to 49.45 fF) and no slew pin; band 0.652 and strip 0.649; utilization 0.532
