@@ -487,6 +487,19 @@ proc free_detours {} {
     set ::detour_nets {}
 }
 
+# Setup repair by sizes alone, on the parasitics read in
+# The mode's case analysis on the test controls is put back for the repair and lifted again after,
+# as the limit rounds need it. Sizes add no net and move no pin to another net.
+proc resize_for_setup {} {
+    global setup_margin
+    load_tree_timing func
+    if {[worst_slack -max -corner slow] < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin -sequence size -skip_pin_swap \
+            -skip_gate_cloning -skip_buffering -skip_buffer_removal
+    }
+    switch_test_controls
+}
+
 # Parasitics of each corner from the routed wires, read back for timing
 # Extraction drops the router's patches from the database in memory, so a stage extracts only
 # after it is saved.
