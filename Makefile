@@ -6,6 +6,8 @@ B := build/$(TOP)-$(VARIANT)
 BASE := build/$(TOP)-base
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 PARAMS := U=3
+# Parameters recorded with each stage's inputs: the RTL's, and the layout's own below
+STAGE_PARAMS = $(PARAMS)
 SRAM_VIEWS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 SRAM_LIBS := $(foreach view,$(SRAM_VIEWS),$(B)/lib/$(view)_TT_1p8V_25C.lib)
 CONSTRAINTS := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
@@ -34,7 +36,7 @@ groute: place $(B)/10_global_route.odb $(B)/congestion.png
 define record_inputs
 @mkdir -p $(@D)
 @sha256sum $(filter-out FORCE,$^) > $@.new
-@echo "params $(PARAMS)" >> $@.new
+@echo "params $(STAGE_PARAMS)" >> $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -65,7 +67,8 @@ $(B)/1_synth.v: $(BASE)/1_synth.v
 # REVISION_SIZES = synthesis (the default) starts each cell from synthesis's drive, and base keeps
 # the base's sizes (flow/base_logic.tcl).
 REVISION_SIZES ?= synthesis
-PARAMS += REVISION_SIZES=$(REVISION_SIZES)
+# It is recorded with the stages' inputs, and is no parameter of the RTL's.
+STAGE_PARAMS += REVISION_SIZES=$(REVISION_SIZES)
 $(B)/1_base_logic.inputs: flow/base_logic.tcl $(LAYOUT_INPUTS) $(BASE)/$(BASE_NETLIST_STAGE).v $(BASE)/1_synth.v FORCE
 	$(record_inputs)
 
