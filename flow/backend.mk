@@ -57,7 +57,7 @@ $(B)/15_antenna_check.rpt: $(B)/15_relimits.def flow/15_antenna_check.tcl $(SRAM
 	openroad -no_init -threads 8 -exit flow/15_antenna_check.tcl > $(B)/15_antenna_check.log 2>&1 || (tail -20 $(B)/15_antenna_check.log; exit 1)
 	test -f $@
 $(eval $(call backend_stage,15_antennas,15_antennas.odb,$(B)/15_relimits.odb $(B)/15_antenna_check.rpt))
-$(eval $(call backend_stage,16_finish,final.odb,$(B)/15_antennas.odb))
+$(eval $(call backend_stage,16_finish,final.odb,$(B)/15_antennas.odb flow/drop_stray_vias.py))
 
 $(B)/14_slow.spef $(B)/14_fast.spef: $(B)/14_detail_route.odb
 $(B)/final.def $(B)/final.v: $(B)/final.odb
