@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Drop the router's redundant contacts on met1 pins from a routed DEF.
+"""Take the router's redundant contacts on met1 pins out of a routed DEF.
 
 A cell pin that has met1 shapes is met1 inside the cell, joined to its li1 by the cell's own
 contacts. Where the router ends a wire on such a pin with an li1-to-met1 via inside the pin's
@@ -8,10 +8,14 @@ platform's abstract leaves out: at the SET_B pin of an sdfstp_1 the abstract lis
 under one li1 port and not the one under the other, and the router's via beside it merged with
 it into a contact 0.295 um long, against 0.17 um in the kit's rule ct.1_b (u_ring.config_value[0]
 in the revision's layout of 71204e5). This script removes each li1-to-met1 via whose centre lies
-inside a met1 pin shape of a cell on the same net, and reports each one. The DEF is rewritten
-only if a via was removed, or written to --out.
+inside a met1 pin shape of a cell on the same net, and reports each one. It leaves the via's met1
+in its place as a patch of the same size, since without it the wire's end and the pin's met1
+left a notch under the met1 spacing rule (the router's check in sign-off, on the first version of
+this script); only the contact and its li1 go. The DEF is rewritten only if a via was taken out,
+or written to --out.
 
-Usage: drop_stray_vias.py --lef CELLS.lef --def ROUTED.def [--out OUT.def] [--report FILE]
+Usage: drop_stray_vias.py --tech-lef TECH.lef --lef CELLS.lef --def ROUTED.def [--out OUT.def]
+                          [--report FILE]
 """
 import argparse
 import re
@@ -42,6 +46,21 @@ def read_pins(lef_text):
     return pins, sizes
 
 
+def via_met1(tech_text):
+    """The met1 rectangle of the via, in the LEF's microns."""
+    via = re.search(r"^VIA " + VIA + r" DEFAULT\n(.*?)^END " + VIA + r"\b", tech_text, re.S | re.M)
+    if not via:
+        sys.exit(f"drop_stray_vias: no VIA {VIA} in the technology LEF")
+    layer = None
+    for line in via.group(1).split("\n"):
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and layer == "met1":
+            return tuple(float(v) for v in words[1:5])
+    sys.exit(f"drop_stray_vias: VIA {VIA} has no met1 shape")
+
+
 def place(rect, origin, orient, size):
     """A master's rectangle in the die, for the orientations that rows use."""
     x, y = origin
@@ -64,6 +83,7 @@ def inside(point, rect):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n", 1)[0])
+    parser.add_argument("--tech-lef", required=True, help="technology LEF with the via's shapes")
     parser.add_argument("--lef", required=True, action="append", help="cell abstracts (repeatable)")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", help="output DEF; the input is rewritten if not given")
@@ -81,6 +101,7 @@ def main():
     if not units:
         sys.exit("drop_stray_vias: no UNITS line in the DEF")
     scale = float(units.group(1))
+    patch = " ".join(str(round(v * scale)) for v in via_met1(open(args.tech_lef).read()))
 
     components = text.split("\nCOMPONENTS", 1)[1].split("END COMPONENTS", 1)[0]
     cells = {}
@@ -101,7 +122,7 @@ def main():
         if not re.search(r"\+ (ROUTED|FIXED|COVER)|^\s*NEW ", line):
             connections += re.findall(r"\( (\S+) (\S+) \)", line)
         via = re.match(r"^(\s*)(NEW|\+ ROUTED) li1 \( (-?\d+) (-?\d+) \) " + VIA + r"( ;)?\s*$", line)
-        if via and via.group(2) == "NEW":
+        if via:
             point = (int(via.group(3)) / scale, int(via.group(4)) / scale)
             on_met1 = None
             for cell, pin in connections:
@@ -116,15 +137,14 @@ def main():
                         on_met1 = (cell, master, pin)
             if on_met1:
                 removed.append((point, on_met1))
-                if via.group(5):
-                    # the via closed the net's routing: the line before closes it now
-                    out[-1] = out[-1].rstrip() + " ;"
+                out.append(f"{via.group(1)}{via.group(2)} met1 ( {via.group(3)} {via.group(4)} ) "
+                           f"RECT ( {patch} ){via.group(5) or ''}")
                 continue
         out.append(line)
 
-    report = [f"{VIA} at ({p[0]:.3f} {p[1]:.3f}) on met1 pin {pin} of {cell} ({master}): removed"
-              for p, (cell, master, pin) in removed]
-    report.append(f"stray vias removed: {len(removed)}")
+    report = [f"{VIA} at ({p[0]:.3f} {p[1]:.3f}) on met1 pin {pin} of {cell} ({master}): "
+              f"contact taken out, met1 kept" for p, (cell, master, pin) in removed]
+    report.append(f"stray vias taken out: {len(removed)}")
     if args.report:
         with open(args.report, "w") as handle:
             handle.write("\n".join(report) + "\n")
