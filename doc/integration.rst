@@ -11,10 +11,15 @@ off**: the whole sign-off whole-10 says SIGNOFF OPEN, with setup missed at the s
 to 0.425 ns on six of the NVM window's read data outputs and by up to 0.177 ns on 22 registers
 behind ``key_channel`` (``signoff/pending``); electrical limits, clocks, DRC, LVS, antenna and
 IR pass. The views below are those of a layout with negative slack. The south-edge revision
-(run south_12 at the same commit) is described where it differs.
+(run south_12 at the same commit) is described where it differs. In release 1.0 the revision's
+layout is that of signoff_south_4 (commit 1127e9c), whose sign-off misses setup by 0.075 ns on 8
+of the NVM window's input paths and the load limit at seven outputs of the check macro
+``u_check01``, and whose pins, outline and grid are those described here.
 
 Figures name the run that gave them. ``make views`` and its view check ran again on pass_11 and
-on south_12 (commit bad0ef1) and passed. The detailed figures of the view check, the pin table
+on south_12 (commit bad0ef1) and passed, and again in the runs of release 1.0, signoff_12 (base,
+clean checkout at 2aa3a0e) and signoff_south_4 (revision, 1127e9c), each with the check seen to
+fail on four planted faults. The detailed figures of the view check, the pin table
 and the power grid below come from views_1 (``make views`` and ``make check-views`` on the base
 of pass_10 at commit c0cde29), ir_edge_1 (``make ir-edge`` on the same layout, commit 33c940d)
 and south_r1 (an earlier trial of the revision's views), unless a paragraph names a later run.
@@ -25,7 +30,9 @@ Views
 
 All views of a variant are built by ``make VARIANT=base views`` (or ``VARIANT=south``) into
 ``build/linosa_mee-VARIANT/``; ``make views`` also runs the view check, and ``make commit-views``
-copies the abstract and the Liberty models to ``handoff/VARIANT/`` (``handoff/README.rst``).
+copies the abstract and the Liberty models to ``handoff/VARIANT/`` (``handoff/README.rst``). No
+revision's views are committed there yet, since neither is signed off: take them from a build of
+the release commit.
 
 .. list-table::
    :header-rows: 1
@@ -980,8 +987,8 @@ Not checked
   them (not made), or the block as a black box.
 - DRC, LVS and antenna of the layout are sign-off's (whole-10), not the view check's; the view
   check compares the abstract with the GDS, not the GDS with the rules.
-- The south revision's views were built and checked on south_12 (PASS), a layout that still
-  misses setup at sign-off; the figures of the view check quoted above come from south_r1, an
+- The south revision's views were built and checked on south_12 and on signoff_south_4 (PASS),
+  layouts that still miss setup at sign-off; the figures of the view check quoted above come from south_r1, an
   earlier trial that missed setup by 2.186 ns.
 - Why the flow's timer and OpenSTA read the same netlist and SPEF differently (up to 0.35 ns at
   the NVM read data): not looked into.

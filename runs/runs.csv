@@ -134,3 +134,13 @@ t1,GDS (revision),-1.069 (flow's extraction),-115.4,0.129,,0,revision with a tie
 t2,GDS (revision),-1.520 (flow's extraction),-16.9,0.141,,0,t1 with synthesis's sizes (flow of 56b1202); 7106 cells back to synthesis's drive and 5635 repair cells to the smallest; band 0.650 and strip 0.646 at detailed route; sign-off --only frozen passes (5 of 5)
 t3,last limit rounds (revision),-0.614 (sign-off extraction),-65.4,0.131,,0,the detour buffers of f58681c on the 15_limits database of signoff_south_1; first build without keeping the halves from the round's repair read -2.039 ns; the two detoured nets split in round 1 and no slew pin left
 t4,GDS (revision),-0.613 (sign-off),-10,0.147 (sign-off),,0,the last limit rounds of f58681c on t2's 15_limits database (four threads); sign-off --only slack,electrical,frozen: frozen passes; setup -0.613 ns on 42 endpoints (key_data to the key store); output setup passes; electrical: 7 check macro outputs over their load limit (up to 49.45 fF) and no slew pin; band 0.652 and strip 0.649; utilization 0.532
+land_14,detailed route (CI: three iterations),-0.030 (placed),,0.341 (placed),28391,,landing check of 2aa3a0e in a fresh clone with an empty HOME on a new machine: 30 of 30 steps in 28 min beside a make signoff run
+signoff_12,make signoff from a clean checkout (base),-0.425 (sign-off),,0.156 (sign-off),,0,2aa3a0e on a new machine at 8 layout threads and 6 sign-off cores (52 min with the views): SIGNOFF OPEN 28 pass (slack open as signoff_11); own checks 10 pass; floorplan fails on the strip 0.650 (listed)
+t5,last limit rounds (revision),-0.075 (sign-off),-0.242,0.147 (sign-off),,0,the rounds of 71204e5 (setup by sizes on sign-off's extraction) on t4's 15_limits database (four threads); flow's timer -0.625/-0.249/-0.206/-0.183 by round; sign-off --only slack,electrical,frozen: frozen passes; setup -0.075 on 8 endpoints (ahb_nvm_hready and hsize to the NVM window); electrical: the check macro's 7 outputs only (up to 49.89 fF); band 0.652 and strip 0.649
+t6,last limit rounds (revision; stopped),,,,,,t5 with an area recovery by smaller sizes in round 1 (0.5 ns kept in hand); it resized no cell; stopped after two rounds; not taken
+release-base-2,release sign-off (base),-0.425 (sign-off),,0.156 (sign-off),,0,signoff run --release on the base of signoff_12 (2aa3a0e; the base's final DEF of 71204e5 and 1127e9c is the same): SIGNOFF FAIL; 28 pass; slack failed
+land_15,detailed route (CI: three iterations),-0.030 (placed),,0.341 (placed),28391,,landing check of 71204e5 in a fresh clone with an empty HOME: 30 of 30 steps in 38 min beside the revision's layout and sign-off
+signoff_south_2,make signoff from a clean checkout (south revision),-0.075 (sign-off),-0.242,0.147 (sign-off),,2,71204e5 after its base (final DEF byte for byte signoff_12's); SIGNOFF FAIL 26 pass: drc (ct.1_b; two markers at one router via beside the SET_B contact of u_ring.config_value[0]) and record failed; slack and electrical open as t5; own: equivalence with the RTL could not run (REVISION_SIZES passed as an RTL parameter); floorplan band 0.652; the rest pass
+signoff_south_3,make signoff (south revision; stopped),,,,,,477317e in the checkout of signoff_south_2 (the redundant via taken out whole): sign-off's routing check failed on met1 spacing at the same place (net1356); stopped before DRC and LVS ended
+land_16,detailed route (CI: three iterations),-0.030 (placed),,0.341 (placed),28391,,landing check of 1127e9c in a fresh clone with an empty HOME: 30 of 30 steps in 33 min beside whole-south-3
+whole-south-3,whole sign-off (south revision),-0.075 (sign-off),-0.242,0.147 (sign-off),,0,1127e9c with --record in the checkout of signoff_south_2 (12 cores; 38 min): SIGNOFF OPEN 27 pass; frozen DRC routing LVS pass; slack and electrical open and listed; power 254.5 mW; die 5261835 um2
