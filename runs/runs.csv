@@ -144,3 +144,5 @@ signoff_south_2,make signoff from a clean checkout (south revision),-0.075 (sign
 signoff_south_3,make signoff (south revision; stopped),,,,,,477317e in the checkout of signoff_south_2 (the redundant via taken out whole): sign-off's routing check failed on met1 spacing at the same place (net1356); stopped before DRC and LVS ended
 land_16,detailed route (CI: three iterations),-0.030 (placed),,0.341 (placed),28391,,landing check of 1127e9c in a fresh clone with an empty HOME: 30 of 30 steps in 33 min beside whole-south-3
 whole-south-3,whole sign-off (south revision),-0.075 (sign-off),-0.242,0.147 (sign-off),,0,1127e9c with --record in the checkout of signoff_south_2 (12 cores; 38 min): SIGNOFF OPEN 27 pass; frozen DRC routing LVS pass; slack and electrical open and listed; power 254.5 mW; die 5261835 um2
+signoff_south_4,make signoff (south revision),-0.075 (sign-off),-0.242,0.147 (sign-off),,0,1127e9c in the checkout of signoff_south_2 after whole-south-3 (base final DEF byte for byte signoff_12's): SIGNOFF OPEN 28 pass (record passes); slack and electrical open and listed; own checks 15 pass (equivalence with the RTL and with the base; scan flush 16 chains in 150 s; clock-pin slew 0.283/0.116 ns); floorplan fails on the band 0.652 (listed)
+release-south-2,release sign-off (south revision),-0.075 (sign-off),-0.242,0.147 (sign-off),,0,signoff run --release on the revision of signoff_south_4 at 1127e9c (12 cores; 33 min): SIGNOFF FAIL; 28 pass (record within 2% of whole-south-3); slack and electrical failed
