@@ -147,3 +147,4 @@ whole-south-3,whole sign-off (south revision),-0.075 (sign-off),-0.242,0.147 (si
 signoff_south_4,make signoff (south revision),-0.075 (sign-off),-0.242,0.147 (sign-off),,0,1127e9c in the checkout of signoff_south_2 after whole-south-3 (base final DEF byte for byte signoff_12's): SIGNOFF OPEN 28 pass (record passes); slack and electrical open and listed; own checks 15 pass (equivalence with the RTL and with the base; scan flush 16 chains in 150 s; clock-pin slew 0.283/0.116 ns); floorplan fails on the band 0.652 (listed)
 release-south-2,release sign-off (south revision),-0.075 (sign-off),-0.242,0.147 (sign-off),,0,signoff run --release on the revision of signoff_south_4 at 1127e9c (12 cores; 33 min): SIGNOFF FAIL; 28 pass (record within 2% of whole-south-3); slack and electrical failed
 release-1.0,release,,,,,,commit fbaa8b8 names release 1.0: design flow and configurations of 1127e9c; base: signoff_12 SIGNOFF OPEN and release-base-2 SIGNOFF FAIL (slack); revision: whole-south-3 and signoff_south_4 SIGNOFF OPEN and release-south-2 SIGNOFF FAIL (slack and electrical); not signed off; misses listed in signoff/pending
+land_17,detailed route (CI: three iterations),-0.030 (placed),,0.341 (placed),28391,,landing check of be8797a (release 1.0 named) in a fresh clone with an empty HOME: 30 of 30 steps in 27 min
