@@ -132,7 +132,7 @@ $(B)/place.inputs: $(B)/8_detail_place.def flow/pictures.tcl flow/settings.tcl F
 	$(record_inputs)
 
 $(B)/place.png: $(B)/place.inputs
-	QT_QPA_PLATFORM=offscreen openroad -no_init -threads 8 -exit flow/pictures.tcl > $(B)/pictures.log 2>&1
+	QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(TOOL_THREADS) -exit flow/pictures.tcl > $(B)/pictures.log 2>&1
 
 $(B)/congestion.inputs: $(B)/10_global_route.odb flow/congestion_map.py FORCE
 	$(record_inputs)

@@ -54,7 +54,7 @@ $(eval $(call backend_stage,15_relimits,15_relimits.odb,$(B)/15_limits.odb flow/
 # OpenROAD's antenna check stands in for the router's, which passed a net at the limit.
 $(B)/15_relimits.def: $(B)/15_relimits.odb
 $(B)/15_antenna_check.rpt: $(B)/15_relimits.def flow/15_antenna_check.tcl $(SRAM_LEFS)
-	openroad -no_init -threads 8 -exit flow/15_antenna_check.tcl > $(B)/15_antenna_check.log 2>&1 || (tail -20 $(B)/15_antenna_check.log; exit 1)
+	openroad -no_init -threads $(TOOL_THREADS) -exit flow/15_antenna_check.tcl > $(B)/15_antenna_check.log 2>&1 || (tail -20 $(B)/15_antenna_check.log; exit 1)
 	test -f $@
 $(eval $(call backend_stage,15_antennas,15_antennas.odb,$(B)/15_relimits.odb $(B)/15_antenna_check.rpt))
 $(eval $(call backend_stage,16_finish,final.odb,$(B)/15_antennas.odb flow/drop_stray_vias.py))
@@ -165,7 +165,7 @@ ir-edge: $(B)/views/$(TOP)_typical.spef
 
 # Picture of the routed layout
 $(B)/routed.png: $(B)/final.def flow/pictures.tcl
-	PICTURE_STAGE=final PICTURE_FILE=routed.png QT_QPA_PLATFORM=offscreen openroad -no_init -threads 8 -exit flow/pictures.tcl > $(B)/routed_picture.log 2>&1
+	PICTURE_STAGE=final PICTURE_FILE=routed.png QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(TOOL_THREADS) -exit flow/pictures.tcl > $(B)/routed_picture.log 2>&1
 
 # Clock-pin slew of the final layout, one session a corner
 .PHONY: clock-slew clock-slew-bad

@@ -6,7 +6,6 @@ set stage_dir $::env(STAGE_DIR)
 set pdk $::env(PDK_ROOT)/sky130A/libs.ref
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 
-set_thread_count 8
 
 proc load_libraries {} {
     global pdk platform stage_dir data_macro check_macro
