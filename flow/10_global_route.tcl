@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 load_stage 8_detail_place
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

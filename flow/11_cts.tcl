@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] backend.tcl]
 
 load_corner_stage 8_detail_place {slow fast}
 load_timing func
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # Trees

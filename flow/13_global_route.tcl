@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] backend.tcl]
 
 load_corner_stage 12_timing_repair {slow fast}
 load_tree_timing func
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

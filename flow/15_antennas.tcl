@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] backend.tcl]
 
 load_corner_stage 15_relimits {slow fast}
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 load_tree_timing func
 set block [ord::get_db_block]
 

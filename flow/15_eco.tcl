@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] backend.tcl]
 
 load_corner_stage 14_detail_route {slow fast}
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach corner {slow fast} {
     read_spef -corner $corner $stage_dir/14_$corner.spef
 }

@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] backend.tcl]
 
 load_corner_stage 15_eco {slow fast}
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach corner {slow fast} {
     read_spef -corner $corner $stage_dir/eco_parasitics/parasitics/[regsub {^.*__} [dict get $corner_cells $corner] {}].spef
 }

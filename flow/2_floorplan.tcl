@@ -208,10 +208,18 @@ foreach inst [concat $lower_insts $upper_insts $north_insts] {
 }
 
 # Placement blockages
-# Each macro row is blocked from edge to edge, gaps and halos included, so that no short row
-# is left beside a macro without a tap.
+# Each macro is blocked with its halo: macro_halo on its top and bottom faces, where its pins and
+# the lower row's wires need room, and gap_halo on its sides. The gaps, the pin channel and the
+# strip along the south edge keep their rows, for repeaters and ties only (6_global_place.tcl).
 proc block {x0 y0 x1 y1} {
     odb::dbBlockage_create [ord::get_db_block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+}
+
+proc block_macro {inst bottom_halo top_halo} {
+    global core_x0 core_x1 core_y0 gap_halo
+    set box [$inst getBBox]
+    block [expr {max($core_x0, [microns [$box xMin]] - $gap_halo)}] [expr {max($core_y0, [microns [$box yMin]] - $bottom_halo)}] \
+        [expr {min($core_x1, [microns [$box xMax]] + $gap_halo)}] [expr {[microns [$box yMax]] + $top_halo}]
 }
 
 proc row_span {insts} {
@@ -225,32 +233,22 @@ proc row_span {insts} {
     return [list $y0 $y1]
 }
 
-# Rows are blocked up to the shorter macros' pin faces, and only the taller check macro's column
-# above that, so the strips over the data macros join the region they face.
-proc block_row {insts bottom} {
-    global core_x0 core_x1 macro_halo
-    set tops [lmap inst $insts { microns [[$inst getBBox] yMax] }]
-    set short_top [expr {[tcl::mathfunc::min {*}$tops] + $macro_halo}]
-    block $core_x0 $bottom $core_x1 $short_top
-    foreach inst $insts top $tops {
-        if {$top + $macro_halo > $short_top} {
-            set box [$inst getBBox]
-            block [expr {max($core_x0, [microns [$box xMin]] - $macro_halo)}] $short_top \
-                [expr {min($core_x1, [microns [$box xMax]] + $macro_halo)}] [expr {$top + $macro_halo}]
-        }
+# In the revision the check macros stand only a channel of south_check_channel_height apart, and
+# the lower one's outputs face it. Their faces there keep a halo of one row, so the channel holds
+# rows for the buffers of those outputs.
+foreach inst $lower_insts upper $upper_insts {
+    set top_halo $macro_halo
+    set bottom_halo $macro_halo
+    if {$variant eq "south" && [[$inst getMaster] getName] eq $check_macro} {
+        set top_halo $south_check_channel_halo
+        set bottom_halo $south_check_channel_halo
     }
+    block_macro $inst $macro_halo $top_halo
+    block_macro $upper $bottom_halo $macro_halo
 }
-
-# The rows are blocked with their halos and gaps. The pin channel and the strip along the south
-# edge keep their rows, but global placement may not use them, so they take only the buffers
-# that repair puts on wires across the rows. A cell of logic there would
-# add wires through the upper row's gaps, since everything it talks to lies above the row.
-lassign [row_span $lower_insts] y0 y1
-block_row $lower_insts [expr {$y0 - $macro_halo}]
 lassign [row_span $upper_insts] y0 y1
 set upper_bottom $y0
 set upper_top $y1
-block_row $upper_insts [expr {$upper_bottom - $macro_halo}]
 lassign [row_span $north_insts] y0 y1
 set north_bottom $y0
 set north_west [microns [[[lindex $north_insts 0] getBBox] xMin]]

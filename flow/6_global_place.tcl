@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] unit_groups.tcl]
 load_stage 5_scan_swap
 load_timing func
 tighten_bus_outputs $placement_output_margin
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Core and notch corners
 set block [ord::get_db_block]
@@ -62,7 +62,28 @@ puts "gap mouths: [llength $mouths] soft blockages"
 # and that stage takes it out again. A soft one was not enough, since the
 # legalizer moved cells from the upper row's macros into the channel.
 set upper_bottom [tcl::mathfunc::min {*}[lmap inst $upper_insts { microns [[$inst getBBox] yMin] }]]
-odb::dbBlockage_create $block [dbu $core_x0] [dbu $core_y0] [dbu $core_x1] [dbu $upper_bottom]
+set strip [odb::dbBlockage_create $block [dbu $core_x0] [dbu $core_y0] [dbu $core_x1] [dbu $upper_bottom]]
+odb::dbBoolProperty_create $strip repeater_strip 1
+
+# Gaps of the upper row
+# Their rows take repeaters only, so they are blocked in the same way up to the lower of the two
+# macros' top faces.
+foreach left [lrange $upper_insts 0 end-1] right [lrange $upper_insts 1 end] {
+    set top [expr {min([[$left getBBox] yMax], [[$right getBBox] yMax])}]
+    set strip [odb::dbBlockage_create $block [[$left getBBox] xMax] [dbu $upper_bottom] [[$right getBBox] xMin] $top]
+    odb::dbBoolProperty_create $strip repeater_strip 1
+}
+
+# Read stage of the NVM window, in front of the window's pins
+set pin_ys {}
+foreach bterm [$block getBTerms] {
+    if {[string match ahb_nvm_* [$bterm getName]]} {
+        lassign [$bterm getFirstPinLocation] found x y
+        lappend pin_ys [microns $y]
+    }
+}
+set upper_top_all [tcl::mathfunc::max {*}[lmap inst $upper_insts { microns [[$inst getBBox] yMax] }]]
+place_read_stage $core_x0 [expr {max($upper_top_all + $macro_halo, [tcl::mathfunc::min {*}$pin_ys])}] [tcl::mathfunc::max {*}$pin_ys]
 
 # Strip under the notch
 # The NVM pins pull the NVM controller and half of the NVM window's bus port and scheduler under
@@ -71,12 +92,12 @@ set upper_top [tcl::mathfunc::max {*}[lmap inst $upper_insts { microns [[$inst g
 if {[info exists ::env(VARIANT)] && $::env(VARIANT) eq "south"} {
     set strip_max_density $south_strip_max_density
 }
-set strip [create_blockage -region [list $notch_x $upper_top $core_x1 $notch_y] -max_density $strip_max_density]
+set notch_strip [create_blockage -region [list $notch_x $upper_top $core_x1 $notch_y] -max_density $strip_max_density]
 
 pad_engines
 global_placement -timing_driven -density $place_density
 
-foreach blockage [concat $mouths [list $strip]] {
+foreach blockage [concat $mouths [list $notch_strip]] {
     odb::dbBlockage_destroy $blockage
 }
 

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] buffer_tree.tcl]
 load_stage 7_scan_stitch
 load_timing func
 tighten_bus_outputs $placement_output_margin
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 proc cell_area {} {
@@ -19,6 +19,22 @@ proc cell_area {} {
     }
     return [expr {$area / double([[ord::get_db_block] getDbUnitsPerMicron]) ** 2}]
 }
+
+# Repeater strips
+# Logic is legalized while the gaps, the pin channel and the south strip are still blocked. Their
+# blockages are then taken out, so that the buffers of the repairs below and of later stages may
+# use those rows.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_engines
+detailed_placement
+set opened 0
+foreach blockage [$block getBlockages] {
+    if {[odb::dbBoolProperty_find $blockage repeater_strip] ne "NULL"} {
+        odb::dbBlockage_destroy $blockage
+        incr opened
+    }
+}
+puts "repeater strips opened: $opened blockages"
 
 # Buffer trees for rst_n, scan_en and other wide nets
 build_buffer_trees $tree_min_fanout
@@ -57,6 +73,26 @@ foreach inst [$block getInsts] {
 }
 puts "port buffers: $input_buffers inputs, $output_buffers outputs"
 
+# Each port buffer stands at its pin, and the repairs below buffer the wire behind it.
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] == 0} {
+            continue
+        }
+        lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
+        if {$found} {
+            set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+            set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+            $inst setLocation $x $y
+        }
+    }
+}
+
 # Slew and load repair
 estimate_parasitics -placement
 repair_design
@@ -89,22 +125,6 @@ if {[catch {repair_timing -setup -skip_pin_swap -max_utilization $limit} message
     puts "timing repair stopped at its area limit"
 }
 detailed_placement
-
-# Rows below the upper row
-# The blockage that global placement put over the pin channel and the south strip goes, so that
-# later repair can buffer the wires across the rows there.
-set upper_bottom 1e9
-foreach name $upper_row {
-    set upper_bottom [expr {min($upper_bottom, [[[find_macro $name] getBBox] yMin])}]
-}
-set die [$block getDieArea]
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {![$blockage isSoft] && [$box yMax] == $upper_bottom && [$box xMax] - [$box xMin] > [$die dx] / 2} {
-        odb::dbBlockage_destroy $blockage
-        puts "rows below the upper row opened for buffers"
-    }
-}
 
 check_placement
 puts [format "timing repair: cell area %.0f to %.0f um2 (%+.1f%%)" $area_before [cell_area] [expr {100.0 * ([cell_area] / $area_before - 1)}]]

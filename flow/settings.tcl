@@ -30,6 +30,8 @@ set upper_row {u_bank1_hi u_bank2_lo u_bank2_hi u_check23}
 set north_row {u_bank3_lo u_bank3_hi}
 set upper_row_orient MX
 set macro_halo 10
+# Halo of the macros' sides. The gaps between macros keep 31.9 um of rows, for repeaters.
+set gap_halo 5
 set macro_met3_keepout 0.5
 set narrow_space 30
 
@@ -63,6 +65,12 @@ set engine_padding 1
 set strip_max_density 74
 # Output budget that placement keeps back for the launch registers' late clock
 set placement_output_margin 0.5
+# Read stage of the NVM window, in a region in front of its pins
+set read_stage_unit u_nvm_port
+set read_stage_outputs {ahb_nvm_hrdata* ahb_nvm_hreadyout ahb_nvm_hresp}
+set read_stage_registers {slot_* ap_slot* dec_*}
+set read_stage_density 0.55
+set read_stage_region_type INCLUSIVE
 set mouth_depth 40
 set mouth_overhang 15
 
@@ -75,6 +83,10 @@ set repair_area_per_period 10
 
 # Routing
 set signal_layers met1-met4
+# Clock nets run on met3 and met4, whose resistance the tree's wire estimate assumes. On met1 to
+# met4 the router put parts of them on met1 and met2, at 5.7 times the resistance, and the routed
+# tree came 0.1 to 0.6 ns later than built, with 0.68 ns of skew against 0.27.
+set clock_layers met3-met4
 # Capacity that global routing keeps back per layer for the detailed router. The vertical layers
 # carry the lower row's wires through the gaps of the upper row, about 130 of them through the
 # widest-used gap, and were half used elsewhere: kept back there, the global router sent a tenth
@@ -96,6 +108,7 @@ set south_max_utilization 0.57
 # its two halos. Only the tied port 1 faces the south and north edges, so the lower row and bank 3
 # keep just a halo from them.
 set south_check_channel_height 20
+set south_check_channel_halo 2.72
 set south_lower_row_offset 10
 set south_north_margin 10
 set south_bank3_spacing 20

@@ -306,7 +306,8 @@ def main():
         lefs += [os.path.join(pdk_root, SRAM_LEF, name + ".lef") for name in (settings["data_macro"], settings["check_macro"])]
         sizes = read_lef_sizes(lefs)
         for key in ("target_utilization", "max_region_density", "chain_count", "ring_chain", "signal_layers",
-                    "lower_row", "upper_row", "north_row", "macro_parent", "edge_margin", "macro_halo",
+                    "lower_row", "upper_row", "north_row", "macro_parent", "edge_margin", "macro_halo", "gap_halo",
+                    "south_check_channel_halo", "check_macro",
                     "die_margin_x", "die_margin_y", "pin_edge_keepout"):
             if key not in settings:
                 raise Unreadable("settings lack %s" % key)
@@ -402,7 +403,17 @@ def main():
 
     # Standard cells: keep-outs and area
     cell_area = 0.0
-    halo = settings["macro_halo"]
+    # Keep-outs: macro_halo on the faces, gap_halo on the sides, and in the revision one row on
+    # the check macros' faces towards each other
+    keep_outs = {}
+    for macro, mbox in boxes.items():
+        bottom = top = settings["macro_halo"]
+        if args.variant == "south" and components[macro]["master"] == settings["check_macro"]:
+            if macro in rows["lower_row"]:
+                top = settings["south_check_channel_halo"]
+            else:
+                bottom = settings["south_check_channel_halo"]
+        keep_outs[macro] = (mbox[0] - settings["gap_halo"], mbox[1] - bottom, mbox[2] + settings["gap_halo"], mbox[3] + top)
     centres = []
     for name, data in components.items():
         if name in boxes or data["place"] is None:
@@ -413,8 +424,8 @@ def main():
         area = (box[2] - box[0]) * (box[3] - box[1])
         cell_area += area
         centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, area, data["master"]))
-        for macro, mbox in boxes.items():
-            if box[0] < mbox[2] + halo and box[2] > mbox[0] - halo and box[1] < mbox[3] + halo and box[3] > mbox[1] - halo:
+        for macro, keep in keep_outs.items():
+            if box[0] < keep[2] - 1e-6 and box[2] > keep[0] + 1e-6 and box[1] < keep[3] - 1e-6 and box[3] > keep[1] + 1e-6:
                 check.require(False, "cell %s lies in the keep-out of %s" % (name, macro))
     unplaced = [name for name, data in components.items() if data["place"] is None]
     check.require(not unplaced, "%d components are unplaced" % len(unplaced))
@@ -439,13 +450,14 @@ def main():
         free &= ~((grid_x > x0) & (grid_x < x1) & (grid_y > y0) & (grid_y < y1))
     upper_bottom = min(boxes[name][1] for name in rows["upper_row"])
     upper_top = max(boxes[name][3] for name in rows["upper_row"])
-    # Below the upper row only taps, buffers of wires across the rows and the ties of the lower
-    # row's unused port may stand, and the strips over the upper row's shorter macros join the band.
-    below = [master for x, y, area, master in centres if y < upper_bottom]
-    logic = [master for master in below if not master.startswith(BELOW_ROW_MASTERS)]
-    check.figure("buffers, ties and taps below the upper row", len(below) - len(logic))
-    check.require(not logic, "%d cells other than buffers lie below the upper row (%s)" % (len(logic), ", ".join(sorted(set(logic))[:5])))
+    # Below the upper row's shorter macros, in the gaps, the pin channel and the south strip, only
+    # taps, repeaters and the ties of the macros' unused ports may stand, and the strips over those
+    # macros join the band.
     upper_short_top = min(boxes[name][3] for name in rows["upper_row"])
+    below = [master for x, y, area, master in centres if y < upper_short_top]
+    logic = [master for master in below if not master.startswith(BELOW_ROW_MASTERS)]
+    check.figure("buffers, ties and taps in the gaps and below the upper row", len(below) - len(logic))
+    check.require(not logic, "%d cells other than buffers lie in the gaps or below the upper row (%s)" % (len(logic), ", ".join(sorted(set(logic))[:5])))
     regions = {
         "logic band": (core_x0, upper_short_top, core_notch_x, core_y1),
         "strip under the notch": (core_notch_x, upper_short_top, core_x1, core_notch_y),
