@@ -74,16 +74,6 @@ foreach left [lrange $upper_insts 0 end-1] right [lrange $upper_insts 1 end] {
     odb::dbBoolProperty_create $strip repeater_strip 1
 }
 
-# Read stage of the NVM window, in front of the window's pins
-set pin_ys {}
-foreach bterm [$block getBTerms] {
-    if {[string match ahb_nvm_* [$bterm getName]]} {
-        lassign [$bterm getFirstPinLocation] found x y
-        lappend pin_ys [microns $y]
-    }
-}
-set upper_top_all [tcl::mathfunc::max {*}[lmap inst $upper_insts { microns [[$inst getBBox] yMax] }]]
-place_read_stage $core_x0 [expr {max($upper_top_all + $macro_halo, [tcl::mathfunc::min {*}$pin_ys])}] [tcl::mathfunc::max {*}$pin_ys]
 
 # Strip under the notch
 # The NVM pins pull the NVM controller and half of the NVM window's bus port and scheduler under

@@ -63,14 +63,13 @@ set engine_padding 1
 # stood at 0.696 against 0.65 (run pass_9); 74 is 80 scaled by 0.65 / 0.696, and gave 0.655
 # routed and a final setup WNS of -0.305 ns in place of -0.534 ns (run strip74).
 set strip_max_density 74
-# Output budget that placement keeps back for the launch registers' late clock
-set placement_output_margin 0.5
-# Read stage of the NVM window, in a region in front of its pins
-set read_stage_unit u_nvm_port
-set read_stage_outputs {ahb_nvm_hrdata* ahb_nvm_hreadyout ahb_nvm_hresp}
-set read_stage_registers {slot_* ap_slot* dec_*}
-set read_stage_density 0.55
-set read_stage_region_type INCLUSIVE
+# Output budget that placement keeps back for what the bus ports' read data lose after placement:
+# the launch registers' late clock (0.4 to 0.5 ns behind the mean), 5% on their insertion and the
+# router's detours. pass_11 read +0.66 ns placed and -0.425 ns at sign-off on those outputs. At
+# 1.2 ns the timing-driven placement and its repair take the NVM window's read data from +0.66 to
+# +1.05 ns placed with the router's overflow at 34,504 tracks (scratch run e5); a region for the
+# window's read stage in front of its pins made a wall at its edges instead (commit 5463e40).
+set placement_output_margin 1.2
 set mouth_depth 40
 set mouth_overhang 15
 
