@@ -8,16 +8,15 @@
 source [file join [file dirname [info script]] backend.tcl]
 
 load_corner_stage 15_limits {slow fast}
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 load_tree_timing func
 switch_test_controls
 set block [ord::get_db_block]
 set relimit_rounds 3
-# The revision starts each cell from synthesis's drive or the smallest one, and its routed repair
-# was taken back whole (15_eco), so its worst paths kept a 1x port buffer and 1x inverters behind a
-# long port net (key_data to the key store, -0.613 ns at sign-off, trial t4). Its rounds also size
-# cells for setup on sign-off's extraction; sizes alone keep the logic that the frozen check holds.
-set setup_sizes [expr {$variant eq "south"}]
+# The rounds also size cells for setup on sign-off's extraction, and go on while setup misses.
+# Sizes alone keep the logic that the revision's frozen check holds. In the revision they took a
+# 1x port buffer and 1x inverters behind a long port net from -0.613 to -0.075 ns at sign-off
+# (trials t4 and t5).
 file delete -force $stage_dir/15_relimits_drc.rpt
 
 proc signoff_parasitics {label} {
@@ -50,7 +49,7 @@ for {set round 1} {$round <= $relimit_rounds + 1} {incr round} {
     puts "round $round: $slow pins over slew or load limits at the slow corner, $fast at the fast"
     lappend figures limit_pins_slow_$round $slow limit_pins_fast_$round $fast \
         setup_wns_slow_$round [format %.3f [worst_slack -max -corner slow]]
-    if {$slow + $fast == 0 || $round > $relimit_rounds} {
+    if {($slow + $fast == 0 && [worst_slack -max -corner slow] >= 0) || $round > $relimit_rounds} {
         break
     }
 
@@ -61,9 +60,7 @@ for {set round 1} {$round <= $relimit_rounds + 1} {incr round} {
         set ::detour_buffers [split_detours $::round_reports $::round_def]
         repair_design
         free_detours
-        if {$::setup_sizes} {
-            resize_for_setup
-        }
+        resize_for_setup
     } $stage_dir/15_relimits_drc.rpt]
     incr touched_all $touched
     incr macro_buffers_all $::macro_buffers
