@@ -82,10 +82,10 @@ set repair_area_per_period 10
 
 # Routing
 set signal_layers met1-met4
-# Clock nets run on met3 and met4, whose resistance the tree's wire estimate assumes. On met1 to
-# met4 the router put parts of them on met1 and met2, at 5.7 times the resistance, and the routed
-# tree came 0.1 to 0.6 ns later than built, with 0.68 ns of skew against 0.27.
-set clock_layers met3-met4
+# Clock nets may use every signal layer. Held to met3 and met4, the tree builder made the tree
+# deeper (13 levels, 4.23 to 4.35 ns against 3.76 to 3.97 ns on the same placement), and
+# sign-off's arrivals came 4.6 to 5.2 ns (base trial at commit 49b6deb).
+set clock_layers $signal_layers
 # Capacity that global routing keeps back per layer for the detailed router. The vertical layers
 # carry the lower row's wires through the gaps of the upper row, about 130 of them through the
 # widest-used gap, and were half used elsewhere: kept back there, the global router sent a tenth
