@@ -11,7 +11,8 @@ STAGE_PARAMS = $(PARAMS)
 SRAM_VIEWS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 SRAM_LIBS := $(foreach view,$(SRAM_VIEWS),$(B)/lib/$(view)_TT_1p8V_25C.lib)
 CONSTRAINTS := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
-LAYOUT_INPUTS := flow/load.tcl flow/settings.tcl flow/buffer_tree.tcl flow/unit_groups.tcl tools/layout_hook.tcl $(SRAM_LIBS) $(CONSTRAINTS)
+CELL_LEF := $(B)/lef/sky130_fd_sc_hd_merged.lef
+LAYOUT_INPUTS := flow/load.tcl flow/settings.tcl flow/buffer_tree.tcl flow/unit_groups.tcl tools/layout_hook.tcl $(SRAM_LIBS) $(CONSTRAINTS) $(CELL_LEF)
 
 include tools/tools.mk
 
@@ -46,6 +47,38 @@ endef
 $(B)/lib/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# Cell abstracts
+# The platform's abstract leaves out a few contacts of the kit's cell layouts, under or beside
+# pins, and the router once put a contact on one of them (ct.1_b at an sdfstp_1's SET_B). The
+# copy has them as obstructions on the contact layer, so that the router keeps its spacing.
+PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+CELL_ABSTRACT = python3 flow/cell_abstract.py
+
+$(CELL_LEF): $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(CELL_GDS) flow/cell_abstract.py
+	@mkdir -p $(@D)
+	$(CELL_ABSTRACT) copy --gds $(CELL_GDS) --lef $< --out $@ --report $(B)/cell_abstract.rpt
+
+# Check of a routed DEF: every hidden contact of a placed cell is in the copy, and no routed
+# contact comes nearer to one than the contact spacing.
+ABSTRACT_STAGE ?= final
+ABSTRACT_CHECK = $(CELL_ABSTRACT) check --gds $(CELL_GDS) --lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef \
+	--tech-lef $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef --def $(B)/$(ABSTRACT_STAGE).def
+
+.PHONY: check-abstract check-abstract-bad
+check-abstract: $(B)/$(ABSTRACT_STAGE).def $(CELL_LEF) flow/cell_abstract.py
+	$(ABSTRACT_CHECK) --copy $(CELL_LEF) --report $(B)/cell_abstract_check.rpt
+
+# The same check on a copy made without sdfstp_1 must fail, and name the contact under its
+# SET_B pin. Both revisions place that cell.
+check-abstract-bad: $(B)/$(ABSTRACT_STAGE).def flow/cell_abstract.py
+	@mkdir -p $(B)/abstract_bad
+	grep '^MACRO ' $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef | cut -d' ' -f2 | grep -vx sky130_fd_sc_hd__sdfstp_1 > $(B)/abstract_bad/cells.txt
+	$(CELL_ABSTRACT) copy --gds $(CELL_GDS) --lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef \
+		--cells $(B)/abstract_bad/cells.txt --out $(B)/abstract_bad/cells.lef
+	$(ABSTRACT_CHECK) --copy $(B)/abstract_bad/cells.lef --expect-failure > $(B)/abstract_bad/check.log
+	grep -x "sky130_fd_sc_hd__sdfstp_1 mcon 6.640 1.445 6.810 1.615 not obstructed in the copy" $(B)/abstract_bad/check.log
 
 # Variants
 # The south-edge revision places the base's netlist again inside the base's outline, so it

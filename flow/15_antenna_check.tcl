@@ -1,11 +1,11 @@
 # Antenna check of the repaired design by OpenROAD
 # The router's own check passed a net whose met3 side-area ratio OpenROAD reads at the limit
 # (run pass_6), so OpenROAD's check stands in for it here; the next stage repairs what it finds.
-# OpenROAD reads the router's database only through DEF.
+# OpenROAD reads the router's database only through DEF. The cells' abstract is the run-time copy
+# in lef/, with the SRAMs'.
 set stage_dir $::env(STAGE_DIR)
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
-read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 foreach lef [glob $stage_dir/lef/*.lef] {
     read_lef $lef
 }

@@ -46,7 +46,7 @@ proc load_corner_stage {name corners} {
     global pdk platform stage_dir data_macro check_macro corner_cells
     define_corners {*}$corners
     read_lef $platform/lef/sky130_fd_sc_hd.tlef
-    read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+    read_lef $stage_dir/lef/sky130_fd_sc_hd_merged.lef
     foreach macro [list $data_macro $check_macro] {
         read_lef $stage_dir/lef/$macro.lef
     }

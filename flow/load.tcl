@@ -11,7 +11,7 @@ set_thread_count 8
 proc load_libraries {} {
     global pdk platform stage_dir data_macro check_macro
     read_lef $platform/lef/sky130_fd_sc_hd.tlef
-    read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+    read_lef $stage_dir/lef/sky130_fd_sc_hd_merged.lef
     read_liberty $pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
     foreach macro [list $data_macro $check_macro] {
         read_lef $pdk/sky130_sram_macros/lef/$macro.lef
