@@ -28,12 +28,6 @@ set wire_length [microns $wire_length]
 # Final files
 # They are written before extraction, which drops the router's patches.
 write_def $stage_dir/final.def
-# The router's redundant contacts on met1 pins leave the DEF, and so the GDS, with their met1 kept,
-# since one met a contact that the cell's abstract leaves out (flow/drop_stray_vias.py). The
-# database keeps them.
-exec python3 [file join $flow_dir drop_stray_vias.py] --tech-lef $platform/lef/sky130_fd_sc_hd.tlef \
-    --lef $platform/lef/sky130_fd_sc_hd_merged.lef --def $stage_dir/final.def \
-    --report $stage_dir/16_stray_vias.rpt
 write_verilog -remove_cells $fill_cells $stage_dir/final.v
 save_stage final
 

@@ -53,11 +53,11 @@ $(B)/15_limits.def: $(B)/15_limits.odb
 $(eval $(call backend_stage,15_relimits,15_relimits.odb,$(B)/15_limits.odb flow/route_midpoint.py signoff/linosa_mee.toml signoff/linosa_mee.limits.toml design.json))
 # OpenROAD's antenna check stands in for the router's, which passed a net at the limit.
 $(B)/15_relimits.def: $(B)/15_relimits.odb
-$(B)/15_antenna_check.rpt: $(B)/15_relimits.def flow/15_antenna_check.tcl $(SRAM_LEFS)
+$(B)/15_antenna_check.rpt: $(B)/15_relimits.def flow/15_antenna_check.tcl $(SRAM_LEFS) $(CELL_LEF)
 	openroad -no_init -threads 8 -exit flow/15_antenna_check.tcl > $(B)/15_antenna_check.log 2>&1 || (tail -20 $(B)/15_antenna_check.log; exit 1)
 	test -f $@
 $(eval $(call backend_stage,15_antennas,15_antennas.odb,$(B)/15_relimits.odb $(B)/15_antenna_check.rpt))
-$(eval $(call backend_stage,16_finish,final.odb,$(B)/15_antennas.odb flow/drop_stray_vias.py))
+$(eval $(call backend_stage,16_finish,final.odb,$(B)/15_antennas.odb))
 
 $(B)/14_slow.spef $(B)/14_fast.spef: $(B)/14_detail_route.odb
 $(B)/final.def $(B)/final.v: $(B)/final.odb
