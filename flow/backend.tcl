@@ -311,6 +311,10 @@ proc buffer_macro_outputs {reports} {
             if {$section ne "capacitance" || ![string match "*(VIOLATED)*" $line]} {
                 continue
             }
+            # A port over a limit is left to the repair that follows.
+            if {[regexp {^[^/\s]+\s} $line]} {
+                continue
+            }
             if {![regexp {^(\S+)/([^/\s]+)\s} $line -> inst_name pin_name]} {
                 error "limit report: no pin in a violation: $line"
             }
@@ -390,6 +394,9 @@ proc split_detours {reports def} {
                 continue
             }
             if {$section ne "slew" || ![string match "*(VIOLATED)*" $line]} {
+                continue
+            }
+            if {[regexp {^[^/\s]+\s} $line]} {
                 continue
             }
             if {![regexp {^(\S+)/([^/\s]+)\s} $line -> inst_name pin_name]} {

@@ -65,6 +65,8 @@ step reset_four_state make -f tests/xprop/xprop.mk xprop
 step reset_four_state_netlist make -f tests/xprop/xprop.mk VARIANT="$variant" XPROP_NETLIST="$stage/final.v" xprop-netlist
 step reset_four_state_netlist_fault make -f tests/xprop/xprop.mk VARIANT="$variant" XPROP_NETLIST="$stage/final.v" xprop-netlist-fault
 step clock_slew make VARIANT="$variant" clock-slew
+step check_abstract make VARIANT="$variant" check-abstract
+step check_abstract_bad make VARIANT="$variant" check-abstract-bad
 step equiv make VARIANT="$variant" equiv NETLIST="$stage/final.v"
 
 # The revision against the base: pins off the south edge and the south pins' order on the
