@@ -60,6 +60,9 @@ $(CELL_LEF): $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(CELL_GDS) flow/cell_ab
 	@mkdir -p $(@D)
 	$(CELL_ABSTRACT) copy --gds $(CELL_GDS) --lef $< --out $@ --report $(B)/cell_abstract.rpt
 
+# The antenna check reads the copy with the SRAMs' (flow/backend.mk).
+$(B)/15_antenna_check.rpt: $(CELL_LEF)
+
 # Check of a routed DEF: every hidden contact of a placed cell is in the copy, and no routed
 # contact comes nearer to one than the contact spacing.
 ABSTRACT_STAGE ?= final

@@ -53,7 +53,7 @@ $(B)/15_limits.def: $(B)/15_limits.odb
 $(eval $(call backend_stage,15_relimits,15_relimits.odb,$(B)/15_limits.odb flow/route_midpoint.py signoff/linosa_mee.toml signoff/linosa_mee.limits.toml design.json))
 # OpenROAD's antenna check stands in for the router's, which passed a net at the limit.
 $(B)/15_relimits.def: $(B)/15_relimits.odb
-$(B)/15_antenna_check.rpt: $(B)/15_relimits.def flow/15_antenna_check.tcl $(SRAM_LEFS) $(CELL_LEF)
+$(B)/15_antenna_check.rpt: $(B)/15_relimits.def flow/15_antenna_check.tcl $(SRAM_LEFS)
 	openroad -no_init -threads 8 -exit flow/15_antenna_check.tcl > $(B)/15_antenna_check.log 2>&1 || (tail -20 $(B)/15_antenna_check.log; exit 1)
 	test -f $@
 $(eval $(call backend_stage,15_antennas,15_antennas.odb,$(B)/15_relimits.odb $(B)/15_antenna_check.rpt))
