@@ -46,7 +46,7 @@ proc load_corner_stage {name corners} {
     global pdk platform stage_dir data_macro check_macro corner_cells
     define_corners {*}$corners
     read_lef $platform/lef/sky130_fd_sc_hd.tlef
-    read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+    read_lef $stage_dir/lef/sky130_fd_sc_hd_merged.lef
     foreach macro [list $data_macro $check_macro] {
         read_lef $stage_dir/lef/$macro.lef
     }
@@ -311,6 +311,10 @@ proc buffer_macro_outputs {reports} {
             if {$section ne "capacitance" || ![string match "*(VIOLATED)*" $line]} {
                 continue
             }
+            # A port over a limit is left to the repair that follows.
+            if {[regexp {^[^/\s]+\s} $line]} {
+                continue
+            }
             if {![regexp {^(\S+)/([^/\s]+)\s} $line -> inst_name pin_name]} {
                 error "limit report: no pin in a violation: $line"
             }
@@ -390,6 +394,9 @@ proc split_detours {reports def} {
                 continue
             }
             if {$section ne "slew" || ![string match "*(VIOLATED)*" $line]} {
+                continue
+            }
+            if {[regexp {^[^/\s]+\s} $line]} {
                 continue
             }
             if {![regexp {^(\S+)/([^/\s]+)\s} $line -> inst_name pin_name]} {
