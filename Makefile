@@ -79,12 +79,16 @@ $(B)/1_base_logic.v: $(B)/1_base_logic.inputs
 PINS_STAGE ?= 8_detail_place
 
 .PHONY: check-pins check-pins-bad
+PIN_CHECK = python3 scripts/check_pins.py --base $(BASE)/$(PINS_STAGE).def --revision $(B)/$(PINS_STAGE).def \
+	--settings flow/settings.tcl
 check-pins: $(B)/$(PINS_STAGE).def $(BASE)/$(PINS_STAGE).def
-	python3 scripts/check_pins.py --base $(BASE)/$(PINS_STAGE).def --revision $<
+	$(PIN_CHECK)
 
-# The same check with one notch pin moved by a track in the revision must fail.
+# The same check must fail with one notch pin moved by a track in the revision, and with the
+# lowest shape of its VPWR pin moved by a met5 track.
 check-pins-bad: $(B)/$(PINS_STAGE).def $(BASE)/$(PINS_STAGE).def
-	python3 scripts/check_pins.py --base $(BASE)/$(PINS_STAGE).def --revision $< --move-pin alarm_fault --expect-failure
+	$(PIN_CHECK) --move-pin alarm_fault --expect-failure
+	$(PIN_CHECK) --move-pin VPWR --expect-failure
 else
 REVISION_INPUTS :=
 
