@@ -32,6 +32,46 @@ define_pdn_grid -name sram -macro -cells {sky130_sram_.*} -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
+
+# Bottom met5 straps
+# A strap that comes within met5_pin_floor of the base's south edge is cut back to the core and
+# loses its pin shapes. The met4 straps and the macros' rings join it to the straps above.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set pin_floor [dbu $met5_pin_floor]
+set met5 [[ord::get_db_tech] findLayer met5]
+foreach name {VPWR VGND} {
+    set net [$block findNet $name]
+    set cut 0
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [$sbox getTechLayer] ne $met5 || [$sbox yMin] >= $pin_floor} {
+                continue
+            }
+            set x0 [expr {max([$sbox xMin], [$core xMin])}]
+            set x1 [expr {min([$sbox xMax], [$core xMax])}]
+            odb::dbSBox_create $swire $met5 $x0 [$sbox yMin] $x1 [$sbox yMax] [$sbox getWireShapeType]
+            odb::dbSBox_destroy $sbox
+            incr cut
+        }
+    }
+    set dropped 0
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box yMin] < $pin_floor} {
+                    odb::dbBox_destroy $box
+                    incr dropped
+                }
+            }
+            if {[llength [$bpin getBoxes]] == 0} {
+                odb::dbBPin_destroy $bpin
+            }
+        }
+    }
+    puts "$name: $cut met5 straps cut back to the core, $dropped pin shapes dropped"
+}
+
 check_power_grid -net VPWR
 check_power_grid -net VGND
 

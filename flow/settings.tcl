@@ -47,8 +47,14 @@ set tap_distance 14
 set rail_width 0.48
 set met4_strap_width 1.6
 set met4_strap_pitch 60.0
-set met5_strap_width 1.6
+# Fed at their ends alone, as a top feeds them, 1.6 um straps dropped 2.5% at the workload's
+# power and 5 um straps 1.25% (trials on the routed base of pass_11, 1.60 V, run record "Met5
+# straps for a top that feeds their ends").
+set met5_strap_width 5.0
 set met5_strap_pitch 60.0
+# Straps that come within this height of the base's south edge (y = 0) stop at the core's west
+# and east edges and carry no pin, so that both revisions have the same supply pins.
+set met5_pin_floor $pin_edge_keepout
 
 # Scan
 set chain_count 16
