@@ -157,11 +157,31 @@ commit-views: $(B)/views/check.rpt
 	  echo "view check $$(tail -1 $(B)/views/check.rpt)"; } > $(HANDOFF)/SOURCE
 	cat $(HANDOFF)/SOURCE
 
-# Static drop with the block fed only at its met5 strap ends, an estimate for the top
-.PHONY: ir-edge
-ir-edge: $(B)/views/$(TOP)_typical.spef
-	$(call layout,flow/ir_edge.tcl,$(B)/ir_edge.log) > /dev/null || (tail -20 $(B)/ir_edge.log; exit 1)
-	grep -E "^ir_edge|Total  |Worstcase IR drop|Percentage drop" $(B)/ir_edge.log
+# Static drop with the block fed only at its met5 strap ends, as a top feeds it
+# The cells switch as in the workload, whose activity a sign-off run on the same layout has
+# counted (IR_SIGNOFF, the whole run's folder unless given). The plan gives the block 1.5% of the
+# 3% per rail and the top's grid the rest.
+IR_SIGNOFF ?= build/signoff/$(TOP)-$(VARIANT)
+IR_EDGE_LIMIT := 1.5
+IR_EDGE_CHECK = $(PYTHON) scripts/check_ir_edge.py --results $(B)/ir_edge --def $(B)/final.def \
+	--signoff $(IR_SIGNOFF)/report.json
+.PHONY: ir-edge ir-edge-bad
+$(B)/final_slow.spef: $(B)/final.odb
+
+$(IR_SIGNOFF)/activity/activity.tcl:
+	@echo "$@ is missing: run sign-off's power check on this layout first"
+	@exit 1
+
+ir-edge: $(B)/final.odb $(B)/final_slow.spef $(IR_SIGNOFF)/activity/activity.tcl
+	IR_ACTIVITY=$(IR_SIGNOFF)/activity/activity.tcl $(call layout,flow/ir_edge.tcl,$(B)/ir_edge.log) > /dev/null \
+		|| (tail -20 $(B)/ir_edge.log; exit 1)
+	$(IR_EDGE_CHECK) --limit $(IR_EDGE_LIMIT)
+
+# The same check must fail on the figures of the last analysis against a limit of 0.1%, and with
+# the ground net's figures taken as missing.
+ir-edge-bad:
+	$(IR_EDGE_CHECK) --limit 0.1 --expect-failure
+	$(IR_EDGE_CHECK) --limit $(IR_EDGE_LIMIT) --leave-out VGND --expect-failure
 
 # Picture of the routed layout
 $(B)/routed.png: $(B)/final.def flow/pictures.tcl

@@ -67,9 +67,14 @@ step reset_four_state_netlist_fault make -f tests/xprop/xprop.mk VARIANT="$varia
 step clock_slew make VARIANT="$variant" clock-slew
 step equiv make VARIANT="$variant" equiv NETLIST="$stage/final.v"
 
-# The revision against the base: pins off the south edge and the south pins' order on the
-# routed layouts, and equivalence of the routed netlists with scan held off, each also on a
-# planted fault
+# Static drop fed at the met5 strap ends alone, with the workload's activity of the run above,
+# and the same check seen to fail against a far tighter limit and with a figure missing
+step ir_edge make VARIANT="$variant" IR_SIGNOFF="build/signoff/linosa_mee-$variant" ir-edge
+step ir_edge_bad make VARIANT="$variant" IR_SIGNOFF="build/signoff/linosa_mee-$variant" ir-edge-bad
+
+# The revision against the base: pins off the south edge, supply pins at the edges and the
+# south pins' order on the routed layouts, and equivalence of the routed netlists with scan held
+# off, each also on a planted fault
 if [ "$variant" = south ]; then
     step check_pins make VARIANT=south PINS_STAGE=final check-pins
     step check_pins_bad make VARIANT=south PINS_STAGE=final check-pins-bad
