@@ -27,8 +27,11 @@ add_pdn_connect -grid core -layers {met4 met5}
 
 # SRAM macros
 # The macros carry their own met4 ring. The core's met5 straps run on across them and are joined
-# to that ring by vias.
-define_pdn_grid -name sram -macro -cells {sky130_sram_.*} -grid_over_boundary
+# to that ring by vias. A met5 strap that crosses a macro's edge held the core's met4 straps up to
+# the macro's pin face, where no via fits between them and the router then left 13 spacing faults
+# at bank 3's pins. The halo keeps the core's straps back from the macros, so they end at their
+# last joint as before.
+define_pdn_grid -name sram -macro -cells {sky130_sram_.*} -grid_over_boundary -halo $macro_grid_halo
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen

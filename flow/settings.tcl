@@ -55,6 +55,8 @@ set met5_strap_pitch 60.0
 # Straps that come within this height of the base's south edge (y = 0) stop at the core's west
 # and east edges and carry no pin, so that both revisions have the same supply pins.
 set met5_pin_floor $pin_edge_keepout
+# Space between the macros and the core's straps, more than half a met5 strap's width
+set macro_grid_halo 3.0
 
 # Scan
 set chain_count 16
