@@ -52,7 +52,13 @@ puts [format "setup repair: rows %.1f%% full, limit %.1f%% of the core box" [pla
 # From here on the repair may rebuild logic and swap pins. Keeping the synthesized gates left
 # 138 ns of final TNS where this leaves 5 ns on the same placement. Rebuilt logic could join the
 # two shares of a variable, so the share check reads the routed netlist.
+# The bus ports' read data are repaired against a budget post_tree_output_margin tighter than
+# their own, since routing and sign-off's extraction take that much more from them than this
+# stage's estimate (+0.467 ns here, -0.147 ns on sign-off's extraction of the routed base at
+# commit b2a5f78). The real budgets are read again behind the repair.
+tighten_bus_outputs $post_tree_output_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $limit
+load_tree_timing func
 report_corners "after setup repair"
 
 # Hold

@@ -78,6 +78,7 @@ set strip_max_density 74
 # +1.05 ns placed with the router's overflow at 34,504 tracks (scratch run e5); a region for the
 # window's read stage in front of its pins made a wall at its edges instead (commit 5463e40).
 set placement_output_margin 1.2
+set post_tree_output_margin 0.6
 set mouth_depth 40
 set mouth_overhang 15
 
