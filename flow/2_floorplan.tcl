@@ -234,7 +234,7 @@ proc row_span {insts} {
 }
 
 # In the revision the check macros stand only a channel of south_check_channel_height apart, and
-# the lower one's outputs face it. Their faces there keep a halo of one row, so the channel holds
+# the lower one's outputs face it. Their faces there keep a halo of 3 um, so the channel holds
 # rows for the buffers of those outputs.
 foreach inst $lower_insts upper $upper_insts {
     set top_halo $macro_halo

@@ -116,7 +116,8 @@ set south_max_utilization 0.57
 # its two halos. Only the tied port 1 faces the south and north edges, so the lower row and bank 3
 # keep just a halo from them.
 set south_check_channel_height 20
-set south_check_channel_halo 2.72
+# At least the macro grid halo, which rows must keep clear of
+set south_check_channel_halo 3.0
 set south_lower_row_offset 10
 set south_north_margin 10
 set south_bank3_spacing 20
