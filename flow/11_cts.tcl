@@ -26,12 +26,28 @@ report_cts -out_file $stage_dir/11_cts.rpt
 report_clock_skew -corner slow -digits 3
 report_clock_latency -corner slow -digits 3
 set report [open $stage_dir/11_macro_clocks.rpt w]
-puts $report "SRAM clock arrival at the slow corner (ns)"
+set sum 0.0
+set count 0
+foreach pin [get_pins -of_objects [get_cells $macro_parent.* -filter "ref_name !~ sky130_sram*"] -filter "is_clock==1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > -1e9 && $arrival < 1e9} {
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+}
+set wrapper_mean [expr {$sum / $count}]
+puts $report [format "SRAM clock arrival at the slow corner (ns), against %.3f ns, the mean of %d registers of %s" \
+    $wrapper_mean $count $macro_parent]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set pin [get_pins [$inst getName]/clk0]
-        set driver [[[$inst findITerm clk0] getNet] getFirstOutput]
-        puts $report [format "%-32s %.3f %s" [$inst getName] [get_property $pin arrival_max_rise] [[$driver getInst] getName]]
+        set arrival [get_property $pin arrival_max_rise]
+        set iterm [$inst findITerm clk0]
+        set driver [[$iterm getNet] getFirstOutput]
+        lassign [$iterm getAvgXY] found x y
+        lassign [$driver getAvgXY] found_driver dx dy
+        puts $report [format "%-32s %.3f (%+.3f) %s %.0f um from the pin" [$inst getName] $arrival \
+            [expr {$arrival - $wrapper_mean}] [[$driver getInst] getName] [microns [expr {abs($x - $dx) + abs($y - $dy)}]]]
     }
 }
 close $report
