@@ -61,8 +61,11 @@ puts "gap mouths: [llength $mouths] soft blockages"
 # logic out of the pin channel and the south strip until detailed placement has legalized it,
 # and that stage takes it out again. A soft one was not enough, since the
 # legalizer moved cells from the upper row's macros into the channel.
+# In the revision the upper macros stand at different heights, and the channel between the check
+# macros lies above the lowest of them, so the blockage reaches the highest macro's bottom.
 set upper_bottom [tcl::mathfunc::min {*}[lmap inst $upper_insts { microns [[$inst getBBox] yMin] }]]
-set strip [odb::dbBlockage_create $block [dbu $core_x0] [dbu $core_y0] [dbu $core_x1] [dbu $upper_bottom]]
+set upper_bottom_high [tcl::mathfunc::max {*}[lmap inst $upper_insts { microns [[$inst getBBox] yMin] }]]
+set strip [odb::dbBlockage_create $block [dbu $core_x0] [dbu $core_y0] [dbu $core_x1] [dbu $upper_bottom_high]]
 odb::dbBoolProperty_create $strip repeater_strip 1
 
 # Gaps of the upper row
