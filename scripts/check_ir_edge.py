@@ -61,7 +61,8 @@ def signoff_figures(path, def_path):
     # base's other files.
     inputs = report.get("inputs", {})
     name = os.path.relpath(def_path)
-    own = [other for other in inputs if other != name and os.path.dirname(other) == os.path.dirname(name)]
+    folder = os.path.dirname(name) + os.sep
+    own = [other for other in inputs if other != name and other.startswith(folder)]
     if inputs.get(name) != digest or not own:
         raise Unreadable("%s is a sign-off run of another layout than %s" % (path, def_path))
     items = {}
