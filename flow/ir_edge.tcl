@@ -1,18 +1,10 @@
 # Static drop of the routed block fed only at the ends of its met5 straps, as a top feeds it
-# The block's supply pins cover the whole length of every met5 strap, so sign-off's drop feeds
-# each strap along its length. A top can reach the straps only at the block's edges, since met5
-# is the top routing layer. The analysis runs twice, with the pins as they are and with only the
-# pin shapes at the die's edges kept as sources. It writes each net's pin voltages to
-# ir_edge/FEED_NET.csv and its power to ir_edge/summary.txt, which scripts/check_ir_edge.py judges.
-#
-# The specification states the drop limit at 1.60 V, so the cells take the slow corner's
-# library and parasitics. Their activity is the workload's, as sign-off's power check counted it
-# on the final netlist (IR_ACTIVITY, the activity.tcl of a sign-off run on this layout). Each SRAM
-# macro draws 8 mW on top of its Liberty power, as sign-off's power adds it.
 source [file join [file dirname [info script]] backend.tcl]
 
+# The specification states the limit at 1.60 V, the slow corner's supply.
 set corner slow
 set supply 1.60
+# Each SRAM draws this on top of its Liberty power, as sign-off's power check adds it.
 set macro_power 0.008
 set min_annotated 0.95
 set activity_file $::env(IR_ACTIVITY)
@@ -31,8 +23,9 @@ read_sdc $flow_dir/../constraints/func.sdc
 read_spef -corner $corner $stage_dir/final_$corner.spef
 
 # Workload activity
-# The file sets ::so::activity(NAME) to {transitions per second, share of time high}, NAME being
-# the pin's full name with '/' as '.'. Only those lines are read.
+# IR_ACTIVITY is the activity.tcl that a sign-off run's power check counted on this layout's final
+# netlist. It sets ::so::activity(NAME) to {transitions per second, share of time high}, NAME
+# being the pin's full name with '/' as '.'. Only those lines are read.
 namespace eval ::so {}
 set file [open $activity_file]
 set read 0
@@ -86,10 +79,14 @@ write_figures $out_dir/summary.txt [list supply_v $supply power_mw [format %.3f 
     macro_mw [format %.3f [expr {1000 * $added}]] annotated_pins $annotated pins $pins]
 
 # Analysis
+# Sign-off feeds each net over its supply pins, which cover every met5 strap along its length. A
+# top can reach the straps only at the block's edges, so the second feed keeps only the pin shapes
+# at the strap ends. Each net's pin voltages go to ir_edge/FEED_NET.csv, and
+# scripts/check_ir_edge.py judges them.
 set_pdnsim_net_voltage -net VPWR -voltage $supply
 set_pdnsim_net_voltage -net VGND -voltage 0.0
-# The pin shapes at the strap ends are as long as the strap is wide.
-set end_length [expr {2 * $met5_strap_width}]
+# The pin shapes at the strap ends are 1.6 um long, those along the straps hundreds of um.
+set end_length 10.0
 set block [ord::get_db_block]
 foreach feed {pins edges} {
     foreach net {VPWR VGND} {
