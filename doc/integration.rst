@@ -19,11 +19,12 @@ of the NVM window's input paths and the load limit at seven outputs of the check
 Figures name the run that gave them. ``make views`` and its view check ran again on pass_11 and
 on south_12 (commit bad0ef1) and passed, and again in the runs of release 1.0, signoff_12 (base,
 clean checkout at 2aa3a0e) and signoff_south_4 (revision, 1127e9c), each with the check seen to
-fail on four planted faults. The detailed figures of the view check, the pin table
-and the power grid below come from views_1 (``make views`` and ``make check-views`` on the base
-of pass_10 at commit c0cde29), ir_edge_1 (``make ir-edge`` on the same layout, commit 33c940d)
-and south_r1 (an earlier trial of the revision's views), unless a paragraph names a later run.
-The outline, the pins and the grid of the base are the same in pass_10 and pass_11.
+fail on four planted faults. The detailed figures of the view check and the pin table below
+come from views_1 (``make views`` and ``make check-views`` on the base of pass_10 at commit
+c0cde29) and south_r1 (an earlier trial of the revision's views), unless a paragraph names a later
+run. The outline and the signal pins of the base are the same in pass_10 and pass_11. The power
+grid is newer than release 1.0: its met5 straps are 5 um wide, and its section gives the runs of
+that grid.
 
 Views
 -----
@@ -666,7 +667,7 @@ Power grid
 ----------
 
 One supply pair, VPWR and VGND (1.60 V at the slow corner, 1.80 V typical), and the SRAMs'
-``vccd1`` and ``vssd1`` joined to them (``flow/4_pdn.tcl``):
+``vccd1`` and ``vssd1`` joined to them (``flow/4_pdn.tcl``, commit c09857b):
 
 .. list-table::
    :header-rows: 1
@@ -676,61 +677,118 @@ One supply pair, VPWR and VGND (1.60 V at the slow corner, 1.80 V typical), and 
    * - met1
      - cell rails, 0.48 um, on every row
    * - met4
-     - vertical straps, 1.6 um wide, 60 um pitch for each net, over the cell area; joined to met1
-       and met5
+     - vertical straps, 1.6 um wide, 60 um pitch for each net, over the cell area and 3 um clear
+       of the macros; joined to met1 and met5
    * - met5
-     - horizontal straps, 1.6 um wide, 60 um pitch for each net, across the whole core and over
+     - horizontal straps, 5 um wide, 60 um pitch for each net, across the whole core and over
        the macros, out to the die's edge; joined to each SRAM's met4 ring
    * - supply pins
-     - the met5 straps (``define_pdn_grid -pins met5``)
+     - the met5 straps (``define_pdn_grid -pins met5``), except those within 100 um of the base's
+       south edge
 
-Base (pass_10): VPWR straps at y = 70.08 + 60 k (k = 0 to 32, up to 1990.08), VGND at
-y = 40.08 + 60 k (up to 1960.08), each from y to y + 1.6. Straps below the notch (y < 1351.84)
-run from x = 0 to 2690.54 and end in pin shapes 1.6 um long at both the west and the east edge;
-straps above it run from x = 0 to 1798.84 and end in a pin shape at the west edge only (they stop
-1.6 um short of the notch's west face). 55 strap ends a net in all.
-
-The top joins the block on met5 only: met5 is the top routing layer, the block takes it over its
-whole area, so no top strap can cross it. Run a met5 stub of the same net and width out from each
-strap end and drop it with via4 onto the top's own met4 (or met5) rings or straps outside the
-block; a met5 bar along an edge would short VPWR to VGND, whose straps alternate 30 um apart.
-
-In the south revision the met5 straps keep the base's places: their offset counts from the die's
-south edge, not from the raised core edge (commit f0b4a81). The base's straps have their centres at
-y = 40.88 + 30 k um, the nets alternating; in south_12 the revision's stand at the same places
-from y = 100.88 um on, since its die starts at 62.56 um, so it has two straps fewer. A top drawn for the base's strap ends meets
-the revision's at the same places. An earlier trial (south_r1) had them 2.56 um off.
-
-IR drop
-~~~~~~~
-
-The limit is a static drop of 3% per rail (``signoff/linosa_mee.limits.toml``; 48 mV at
-1.60 V). Sign-off measured 0.09% on each rail (whole-9, 252.6 mW with each SRAM at 8 mW, typical
-SRAM views, so an estimate), fed over the supply pins, which cover every met5 strap along its
-whole length. Since the block is one level, sign-off gives the whole 3% to the block and none to a
-parent.
-
-A top cannot feed the straps along their length, only at their ends. ``make ir-edge`` (run
-ir_edge_1, typical corner, vectorless input activity 0.1, 464 mW) gives, on the same grid model:
+The straps have their centres at y = 40.88 + 30 k um, the nets alternating: VGND at
+40.88 + 60 k (k = 0 to 32, up to 1960.88) and VPWR at 70.88 + 60 k (up to 1990.88), each
+2.5 um either side of its centre. Straps below the notch run from x = 0 to 2690.54 and end in pin
+shapes 1.6 um long at both the west and the east edge. Straps above it run from x = 0 to 1798.84
+and end in a pin shape at the west edge only, 1.6 um short of the notch's west face. The three
+straps that come within 100 um of the base's south edge (VGND at 40.88 and 100.88, VPWR at 70.88)
+stop at the core's west and east edges (x = 10.12 and 2680.42) and carry no pin. The met4 straps
+and the macros' rings join them to the straps above. So no pin of the base on the west or east
+edge, signal or supply, lies within 100 um of its south edge. One more VGND pin shape lies inside
+the block, a short strap that the grid adds in the channel over the lower check macro (x = 2199.32
+to 2620.92 um, centre y = 501.5 um in the base); it is no place to join.
 
 .. list-table::
    :header-rows: 1
 
-   * - fed at
-     - worst drop, VPWR
-     - worst drop, VGND
-   * - the pins, every met5 strap along its length (as sign-off)
-     - 1.49 mV, 0.08%
-     - 1.52 mV, 0.08%
-   * - the 55 strap ends of each net at the west and east edges only
-     - 90.8 mV, 5.04%
-     - 90.7 mV, 5.04%
+   * - net
+     - straps with pins
+     - pin shapes at the west edge
+     - at the east edge
+     - lowest, y of the centre
+   * - VPWR
+     - 32
+     - 32
+     - 21
+     - 130.88
+   * - VGND
+     - 31
+     - 31
+     - 20
+     - 160.88
 
-Scaled linearly to the workload's 252.6 mW, the edge-fed drop is about 49 mV, 2.7% of 1.80 V or
-3.1% of 1.60 V: the block alone takes about the whole 3% once it is fed only at its edges, before
-anything the top's own grid adds. The top must budget for this, or the block's met5 straps must
-get wider or denser. This is an estimate with vectorless activity; it was not run with the
-workload's activity nor checked by sign-off.
+The top joins the block on met5 only: met5 is the top routing layer, the block takes it over its
+whole area, so no top strap can cross it. Run a met5 stub of the same net and width (5 um) out
+from each strap end and drop it with via4 onto the top's own met4 (or met5) rings or straps
+outside the block; a met5 bar along an edge would short VPWR to VGND, whose straps alternate
+30 um apart.
+
+In the south revision the met5 straps keep the base's places: their offset counts from the die's
+south edge, not from the raised core edge. The revision's die starts at 62.56 um, so its lowest
+strap is VGND at 100.88 um, which stops at the core's edges without a pin as in the base. Its
+supply pins are therefore those of the base, shape for shape (``make VARIANT=south check-pins``,
+which also holds the revision's signal pins to the base's).
+
+IR drop
+~~~~~~~
+
+Sign-off limits the static drop to 3% per rail (``signoff/linosa_mee.limits.toml``), 48 mV at
+1.60 V, and feeds each net over its supply pins, which cover every met5 strap along its whole
+length. A top cannot feed the straps along their length, only at their ends, and its own grid
+drops too, so the 3% is shared: the block's own drop, fed at its strap ends alone, may be at most
+1.5% per rail (24 mV at 1.60 V), and the top's grid has the rest.
+
+``make ir-edge`` measures that drop on the final layout. It takes the slow corner, where the
+limit is stated, with the activity of the workload as a sign-off run's power check counted it on
+the same layout, and each SRAM at 8 mW on top of its Liberty power (the SRAMs have typical views
+only, so this is an estimate). It fails if either rail is over 1.5%, if a figure is missing or if
+the sign-off run read another layout; ``make ir-edge-bad`` shows it failing against 0.1% and with a
+figure left out, and ``make signoff`` runs both. After a layout change:
+
+.. code-block:: text
+
+   signoff run signoff/linosa_mee.toml -D variant=base --only grid,power,ir --out build/signoff/ir-base
+   make VARIANT=base IR_SIGNOFF=build/signoff/ir-base ir-edge
+
+The table gives the figures of this grid, each with the commit that built its layout. The
+revision was not laid out again with this grid in time: its figure is a trial on the release's
+layout, whose grid was built again by ``flow/4_pdn.tcl`` of c09857b and fed with sign-off's
+instance power at the typical corner, which is higher than the slow corner's (the same kind of
+trial on the release's base read 1.23% and 1.25%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, layout
+     - fed at
+     - corner, power
+     - VPWR
+     - VGND
+     - run
+   * - base, ir_base_1 (c09857b)
+     - the pins, every met5 strap along its length (sign-off's own)
+     - typical, 1.80 V, 253.6 mW
+     - 1.38 mV, 0.077%
+     - 1.39 mV, 0.077%
+     - ir-base
+   * - base, ir_base_1 (c09857b)
+     - the strap ends alone, 53 of VPWR and 51 of VGND
+     - slow, 1.60 V, 228.1 mW
+     - 18.9 mV, 1.18%
+     - 18.6 mV, 1.16%
+     - ir_edge_2 (d037769)
+   * - south, release 1.0's layout with this grid built again
+     - the strap ends alone
+     - 1.60 V, sign-off's typical power of release 1.0, 254.5 mW
+     - 19.1 mV, 1.20%
+     - 20.5 mV, 1.28%
+     - ir_south_trial (c09857b)
+
+In both revisions the worst pin fed at the strap ends is the supply of ``u_bank3_hi`` (at (1414.7,
+1777.7) in the base), under the straps that end at the notch's west face and are fed from the west edge alone. Power at the
+slow corner is lower than sign-off's typical figure, since each cell's switching energy falls
+with the supply; the SRAMs add the same 80 mW at both. Both figures are estimates, since the SRAMs
+have typical views only and draw 8 mW each on top of their Liberty power.
 
 Keep-outs and routing layers
 ----------------------------
@@ -982,7 +1040,11 @@ Not checked
   output setup miss where sign-off reads 0.155 ns, and about 6% less slew on long nets
   (``linosa_mee:electrical``).
 - The models' noise, and crosstalk at the top.
-- The edge-fed IR drop with the workload's activity, and any drop of the top's own grid.
+- Any drop of the top's own grid, and the edge-fed drop with the top's real joints: the analysis
+  feeds each strap end at an ideal supply.
+- The edge-fed drop by sign-off's own solver: fed only at the strap ends, that solver leaves out
+  each VPWR end at the east edge, whose last via4 is 40 um inside (run record "Met5 straps for a
+  top that feeds their ends").
 - The netlist has no supply pins: a top LVS with the block's netlist needs one written with
   them (not made), or the block as a black box.
 - DRC, LVS and antenna of the layout are sign-off's (whole-10), not the view check's; the view
