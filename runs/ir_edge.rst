@@ -23,10 +23,10 @@ now leaves them out, as sign-off does.
 Trials
 ------
 
-We built the grid again on the final database of the release's base (pass_11, signoff_12) with
-each width, fed it at the strap ends alone and took sign-off's own instance power of that layout
-(``power/instances.tsv`` of signoff_12, 254.1 mW at the typical corner with each SRAM at 8 mW more)
-at 1.60 V. Via4 was also set to no resistance at 3.04 um.
+We built the grid again on the final database of the release's base (pass_11) with each width,
+fed it at the strap ends alone and took sign-off's own instance power of that layout
+(``power/instances.tsv`` of release 1.0's sign-off run of the base, 254.1 mW at the typical corner
+with each SRAM at 8 mW more) at 1.60 V. Via4 was also set to no resistance at 3.04 um.
 
 .. list-table::
    :header-rows: 1
@@ -85,10 +85,11 @@ Results
 -------
 
 Layout ir_base_1 is the base built from c09857b to the final database and GDS, at four cores
-beside another session's builds. It routes with no router violation and no antenna net, and the
-flow's timer reads setup at -0.543 ns (TNS -19.7 ns) and hold at +0.144 ns in its final report,
-against -0.548 ns (TNS -5.4 ns) and +0.159 ns for the release's base. Sign-off's ``grid``, ``power`` and ``ir`` on it (run ir-base, four
-cores, 24 minutes):
+beside other builds. It routes with no router violation and no antenna net, and the flow's timer
+reads setup at -0.543 ns (TNS -19.7 ns) and hold at +0.144 ns in its final report, against
+-0.548 ns (TNS -5.4 ns) and +0.159 ns for the release's base. ``make VARIANT=base views`` and its
+view check pass on it, the supply pins of the abstract equal to the GDS's (85 shapes of VPWR, 83 of
+VGND). Sign-off's ``grid``, ``power`` and ``ir`` on it (run ir-base, four cores, 24 minutes):
 
 .. code-block:: text
 
@@ -138,13 +139,13 @@ reads 19.1 mV (1.20%) on VPWR and 20.5 mV (1.28%) on VGND, worst at ``u_bank3_hi
      - release 1.0 (1.6 um straps)
      - 5 um straps
    * - edge-fed drop, base, workload at 1.60 V
-     - 2.52% and 2.49% (trial, sign-off's typical power of signoff_12)
+     - 2.52% and 2.49% (trial, sign-off's typical power of release 1.0)
      - 1.18% and 1.16% (ir_edge_2)
    * - edge-fed drop, revision, workload at 1.60 V
      - not measured
      - 1.20% and 1.28% (trial, sign-off's typical power of release 1.0)
    * - sign-off's drop, base
-     - 0.10% (signoff_12)
+     - 0.10% (release 1.0)
      - 0.077% (ir-base)
    * - supply pin shapes at the west and east edges, base and revision
      - 55 a net in the base and 53 in the revision

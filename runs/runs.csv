@@ -148,7 +148,7 @@ signoff_south_4,make signoff (south revision),-0.075 (sign-off),-0.242,0.147 (si
 release-south-2,release sign-off (south revision),-0.075 (sign-off),-0.242,0.147 (sign-off),,0,signoff run --release on the revision of signoff_south_4 at 1127e9c (12 cores; 33 min): SIGNOFF FAIL; 28 pass (record within 2% of whole-south-3); slack and electrical failed
 release-1.0,release,,,,,,commit fbaa8b8 names release 1.0: design flow and configurations of 1127e9c; base: signoff_12 SIGNOFF OPEN and release-base-2 SIGNOFF FAIL (slack); revision: whole-south-3 and signoff_south_4 SIGNOFF OPEN and release-south-2 SIGNOFF FAIL (slack and electrical); not signed off; misses listed in signoff/pending
 land_17,detailed route (CI: three iterations),-0.030 (placed),,0.341 (placed),28391,,landing check of be8797a (release 1.0 named) in a fresh clone with an empty HOME: 30 of 30 steps in 27 min
-ir_widths,IR drop fed at the met5 strap ends: width trials (base),,,,,,grid built again on the final database of pass_11 with sign-off's instance power of signoff_12 (254.1 mW) at 1.60 V; worse rail: 1.6 um 2.52%; 3.04 um 1.69% (1.68% with via4 at no resistance); 4 um 1.43%; 5 um 1.25%; 6 um 1.15%
+ir_widths,IR drop fed at the met5 strap ends: width trials (base),,,,,,grid built again on the final database of pass_11 with the instance power of release 1.0's sign-off run of the base (254.1 mW) at 1.60 V; worse rail: 1.6 um 2.52%; 3.04 um 1.69% (1.68% with via4 at no resistance); 4 um 1.43%; 5 um 1.25%; 6 um 1.15%
 ir_base_1,GDS (base),-0.543 (flow),-19.667,0.144 (flow),,0,c09857b at four cores: met5 straps 5 um; the three straps under 100 um without pins; macro grid halo 3 um (without it 13 router violations at bank 3's pins); no antenna net; make views and its check pass (VPWR 85 and VGND 83 pin shapes equal to the GDS)
 ir-base,sign-off grid power ir (base),,,,,,--only grid power ir on ir_base_1 (c09857b; four cores; 24 min): grid passes; power 253.6 mW at the typical corner with each SRAM at 8 mW; drop 0.077% on each rail fed over the pins
 ir_edge_2,IR drop fed at the met5 strap ends (base),,,,,,d037769 on ir_base_1 with the activity of ir-base; slow corner 1.60 V; 228.1 mW; fed at the 53 VPWR and 51 VGND strap ends 1.18% (18.9 mV) and 1.16% (18.6 mV) against 1.5%; fed at the pins 0.49% and 0.58%; check_ir_edge PASS and ir-edge-bad fails as it should
