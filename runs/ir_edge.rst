@@ -117,12 +117,17 @@ ir_edge_2, d037769, 20 s):
 The revision was laid out again from c09857b as well (ir_south_1), but did not reach its final
 database in the time we had. It places the new base's routed logic, which came out larger: the
 placed revision stands at 0.511 utilization with the strip under the notch at 0.645 (0.502 and 0.607
-in the release), its trial global route has 45,550 tracks over 115% and 1,631 gcell edges short of
-free tracks (3,954 and none in the release), and detailed routing left 1,475 violations and 1,648
-antenna nets after six rounds in 28 minutes (none in the release). Its ECO and limit rounds had not
-ended when this record was written. Its placed pins pass the pin check against the new base, 563 of
-563 signal pins and 167 of 167 supply pin shapes at the edges, and ``check-pins-bad`` fails on both
-planted moves.
+in the release), and its trial global route has 45,550 tracks over 115% with 1,631 gcell edges short
+of free tracks (3,954 and none in the release). Detailed routing left 1,475 violations and 1,648
+antenna nets after six rounds in 28 minutes (none in the release), which the first ECO round
+cleared. The first of its last limit rounds read setup at -1.493 ns (TNS -501.8 ns) by the flow's
+timer, with 40 pins over their limits, and we stopped it in the second round. We do not take the
+grid for the cause. On met4, the one layer that both carry, the revision's grid differs from the
+release's only in strap ends moved by up to 1.7 um to the wider met5 straps' edges and in five short
+straps of the pin channel moved by up to 4.6 um, and the worst congestion lies at the upper row's
+first gap, (745, 904), as in the release. Its placed pins pass the pin check against the new base,
+563 of 563 signal pins and 167 of 167 supply pin shapes at the edges, and ``check-pins-bad`` fails
+on both planted moves.
 
 For the revision's drop we built the new grid again on the release's final database of the
 revision (``flow/4_pdn.tcl`` of c09857b after ``pdngen -ripup``), as in the width trials, and fed it

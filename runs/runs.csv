@@ -153,4 +153,5 @@ ir_base_1,GDS (base),-0.543 (flow),-19.667,0.144 (flow),,0,c09857b at four cores
 ir-base,sign-off grid power ir (base),,,,,,--only grid power ir on ir_base_1 (c09857b; four cores; 24 min): grid passes; power 253.6 mW at the typical corner with each SRAM at 8 mW; drop 0.077% on each rail fed over the pins
 ir_edge_2,IR drop fed at the met5 strap ends (base),,,,,,d037769 on ir_base_1 with the activity of ir-base; slow corner 1.60 V; 228.1 mW; fed at the 53 VPWR and 51 VGND strap ends 1.18% (18.9 mV) and 1.16% (18.6 mV) against 1.5%; fed at the pins 0.49% and 0.58%; check_ir_edge PASS and ir-edge-bad fails as it should
 ir_cross,IR drop fed at the met5 strap ends: sign-off's solver (base),,,,,,OpenROAD on sign-off's database of ir_base_1 with the instance power of ir-base at 1.80 V: at the pins 1.38 mV as sign-off; at the strap ends VGND 14.1 mV (the flow's solver 17.7 mV) and VPWR 32.7 mV with the east ends left out by that solver (their last via4 is 40 um in); the flow's solver without those ends 36.8 mV
+ir_south_1,last limit rounds (south revision; stopped),-1.493 (flow; round 1),-501.8,0.119 (flow; round 1),45550,0,c09857b at four cores on the base of ir_base_1: placed utilization 0.511 and strip 0.645 (release 0.502 and 0.607); trial global route 45550 tracks over 115% and 1631 gcell edges short; detailed route 1475 violations and 1648 antenna nets after six rounds in 28 min; cleared by the first ECO round (0 and 0); placed pins: 563 of 563 signal pins and 167 of 167 supply pin shapes at the edges as the base's; stopped in the second last limit round
 ir_south_trial,IR drop fed at the met5 strap ends: trial (south revision),,,,,,release 1.0's final database of the revision with the grid of c09857b built again; sign-off's instance power of release 1.0 (254.5 mW at the typical corner) at 1.60 V: VPWR 1.20% (19.1 mV) and VGND 1.28% (20.5 mV) fed at the strap ends; worst at u_bank3_hi
