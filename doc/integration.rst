@@ -681,7 +681,8 @@ One supply pair, VPWR and VGND (1.60 V at the slow corner, 1.80 V typical), and 
        of the macros; joined to met1 and met5
    * - met5
      - horizontal straps, 5 um wide, 60 um pitch for each net, across the whole core and over
-       the macros, out to the die's edge; joined to each SRAM's met4 ring
+       the macros, out to the die's edge; joined to the met4 straps by three via4 cuts at nearly every
+       crossing and to each SRAM's met4 ring
    * - supply pins
      - the met5 straps (``define_pdn_grid -pins met5``), except those within 100 um of the base's
        south edge
@@ -705,17 +706,17 @@ to 2620.92 um, centre y = 501.5 um in the base); it is no place to join.
      - straps with pins
      - pin shapes at the west edge
      - at the east edge
-     - lowest, y of the centre
+     - lowest strap with a pin, centre
    * - VPWR
      - 32
      - 32
      - 21
-     - 130.88
+     - y = 130.88
    * - VGND
      - 31
      - 31
      - 20
-     - 160.88
+     - y = 160.88
 
 The top joins the block on met5 only: met5 is the top routing layer, the block takes it over its
 whole area, so no top strap can cross it. Run a met5 stub of the same net and width (5 um) out
