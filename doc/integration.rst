@@ -681,8 +681,8 @@ One supply pair, VPWR and VGND (1.60 V at the slow corner, 1.80 V typical), and 
        of the macros; joined to met1 and met5
    * - met5
      - horizontal straps, 5 um wide, 60 um pitch for each net, across the whole core and over
-       the macros, out to the die's edge; joined to the met4 straps by three via4 cuts at nearly every
-       crossing and to each SRAM's met4 ring
+       the macros, out to the die's edge; joined to the met4 straps by three via4 cuts at nearly
+       every crossing, and to each SRAM's met4 ring
    * - supply pins
      - the met5 straps (``define_pdn_grid -pins met5``), except those within 100 um of the base's
        south edge
