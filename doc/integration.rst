@@ -786,10 +786,10 @@ trial on the release's base read 1.23% and 1.25%).
      - ir_south_trial (c09857b)
 
 In both revisions the worst pin fed at the strap ends is the supply of ``u_bank3_hi`` (at (1414.7,
-1777.7) in the base), under the straps that end at the notch's west face and are fed from the west edge alone. Power at the
-slow corner is lower than sign-off's typical figure, since each cell's switching energy falls
-with the supply; the SRAMs add the same 80 mW at both. Both figures are estimates, since the SRAMs
-have typical views only and draw 8 mW each on top of their Liberty power.
+1777.7) in the base), under the straps that end at the notch's west face and are fed from the west
+edge alone. Power at the slow corner is lower than sign-off's typical figure, since each cell's
+switching energy falls with the supply; the SRAMs add the same 80 mW at both. Both figures are
+estimates, since the SRAMs have typical views only and draw 8 mW each on top of their Liberty power.
 
 Keep-outs and routing layers
 ----------------------------
