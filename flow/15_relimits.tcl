@@ -13,10 +13,10 @@ load_tree_timing func
 switch_test_controls
 set block [ord::get_db_block]
 set relimit_rounds 3
-# The rounds also repair setup on sign-off's extraction, and go on while setup misses. In the
-# revision they only size cells, which keeps the logic that its frozen check holds, and took a 1x
-# port buffer and 1x inverters behind a long port net from -0.613 to -0.075 ns at sign-off (trials
-# t4 and t5). The base's rounds may also buffer.
+# The rounds also size cells for setup on sign-off's extraction, and go on while setup misses.
+# Sizes alone keep the logic that the revision's frozen check holds. In the revision they took a
+# 1x port buffer and 1x inverters behind a long port net from -0.613 to -0.075 ns at sign-off
+# (trials t4 and t5).
 file delete -force $stage_dir/15_relimits_drc.rpt
 
 proc signoff_parasitics {label} {
@@ -60,7 +60,7 @@ for {set round 1} {$round <= $relimit_rounds + 1} {incr round} {
         set ::detour_buffers [split_detours $::round_reports $::round_def]
         repair_design
         free_detours
-        repair_setup_in_round
+        resize_for_setup
     } $stage_dir/15_relimits_drc.rpt]
     incr touched_all $touched
     incr macro_buffers_all $::macro_buffers

@@ -494,17 +494,15 @@ proc free_detours {} {
     set ::detour_nets {}
 }
 
-# Setup repair on the parasitics read in
-# The revision's repair only sizes cells, which adds no net and moves no pin to another net, so
-# its logic stays the base's. The base may also buffer. The mode's case analysis on the test
-# controls is put back for the repair and lifted again after, as the limit rounds need it.
-proc repair_setup_in_round {} {
-    global setup_margin variant
+# Setup repair by sizes alone, on the parasitics read in
+# The mode's case analysis on the test controls is put back for the repair and lifted again after,
+# as the limit rounds need it. Sizes add no net and move no pin to another net.
+proc resize_for_setup {} {
+    global setup_margin
     load_tree_timing func
-    set moves [expr {$variant eq "south" ? "size" : "size,buffer"}]
     if {[worst_slack -max -corner slow] < $setup_margin} {
-        repair_timing -setup -setup_margin $setup_margin -sequence $moves -skip_pin_swap \
-            -skip_gate_cloning -skip_buffer_removal
+        repair_timing -setup -setup_margin $setup_margin -sequence size -skip_pin_swap \
+            -skip_gate_cloning -skip_buffering -skip_buffer_removal
     }
     switch_test_controls
 }
