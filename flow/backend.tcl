@@ -403,7 +403,8 @@ proc split_detours {reports def} {
                 error "limit report: no pin in a violation: $line"
             }
             set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} {
+            # A port's kept input buffer takes no buffer in front of it (RSZ-3017).
+            if {$inst eq "NULL" || [$inst isDoNotTouch]} {
                 continue
             }
             set iterm [$inst findITerm $pin_name]
