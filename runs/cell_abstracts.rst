@@ -130,7 +130,7 @@ The same check on the revision's final DEF of 71204e5 fails with the known fault
      - 7, 7 (the check macro's outputs)
    * - sign-off DRC
      - ct.1_b, 2 markers (signoff_south_2, 71204e5); clean with the DEF edited (whole-south-3, 1127e9c)
-     - 0 markers in the first 94 rule outputs of the deck (through the contact rules ct.1 to ct.4 and into met1); the whole deck had not ended when this was written
+     - PASS, 3 of 3 items, no marker (drc-south, 1,621 s on three cores)
 
 The new routes took a few nets far round. The limit rounds split five detours, up to 3,672 um
 routed for 476 um. On the net from ``key_data[12]`` the kept input buffer was skipped, and the
@@ -143,10 +143,8 @@ What was not checked
 --------------------
 
 Sign-off's DRC (``signoff run signoff/linosa_mee_south.toml -D variant=south -j 3 --only drc
---out build/signoff/drc-south``) held the GDS to the database and had written its first 94 rule
-outputs with no marker, the contact rules ct.1 to ct.4 among them (ct.1_b and the spacing ct.2
-included), when this record was written. Its verdict on the other
-rules is not in this record. Only DRC was run at sign-off on the new layout. Its slack, electrical limits, LVS, routing and
+--out build/signoff/drc-south``) passed: the GDS matches the database and the kit's deck finds no
+marker (``PASS  drc  3 of 3 items passed, 1621 s``), with the SRAMs as black boxes. Only DRC was run at sign-off on the new layout. Its slack, electrical limits, LVS, routing and
 frozen logic were not checked, and the figures of signoff_south_4 describe the layout of 1127e9c,
 not this one. The base was routed with the copy through detailed routing only: its limit rounds,
 finish, GDS and DRC did not run for lack of time, so its final DEF is still the one of signoff_12.

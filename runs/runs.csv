@@ -148,4 +148,4 @@ signoff_south_4,make signoff (south revision),-0.075 (sign-off),-0.242,0.147 (si
 release-south-2,release sign-off (south revision),-0.075 (sign-off),-0.242,0.147 (sign-off),,0,signoff run --release on the revision of signoff_south_4 at 1127e9c (12 cores; 33 min): SIGNOFF FAIL; 28 pass (record within 2% of whole-south-3); slack and electrical failed
 release-1.0,release,,,,,,commit fbaa8b8 names release 1.0: design flow and configurations of 1127e9c; base: signoff_12 SIGNOFF OPEN and release-base-2 SIGNOFF FAIL (slack); revision: whole-south-3 and signoff_south_4 SIGNOFF OPEN and release-south-2 SIGNOFF FAIL (slack and electrical); not signed off; misses listed in signoff/pending
 land_17,detailed route (CI: three iterations),-0.030 (placed),,0.341 (placed),28391,,landing check of be8797a (release 1.0 named) in a fresh clone with an empty HOME: 30 of 30 steps in 27 min
-abstract_south_1,final and GDS (south revision),-0.169 (flow),-6.356,0.141 (flow),,ct.1_b 0,f6fbff5 to 83b74e2 (stages to 15_limits built at 1585a9f and kept with make -o): cells' abstract copied with 23 hidden contacts as mcon obstructions; placement unchanged; 0 router violations; no routed contact within 0.19 um of a hidden one (u_ring.config_value[0] 2.900 um from its own); base routed to detailed route only (0 faults); DRC run drc-south not ended at the time of the record
+abstract_south_1,final and GDS (south revision),-0.169 (flow),-6.356,0.141 (flow),,0,f6fbff5 to 83b74e2 (stages to 15_limits built at 1585a9f and kept with make -o): cells' abstract copied with 23 hidden contacts as mcon obstructions; placement unchanged; 0 router violations; no routed contact within 0.19 um of a hidden one (u_ring.config_value[0] 2.900 um from its own); base routed to detailed route only (0 faults); sign-off --only drc (drc-south): PASS 3 of 3 in 1621 s on 3 cores; rest of sign-off not run
