@@ -144,8 +144,8 @@ What was not checked
 
 Sign-off's DRC (``signoff run signoff/linosa_mee_south.toml -D variant=south -j 3 --only drc
 --out build/signoff/drc-south``) passed: the GDS matches the database and the kit's deck finds no
-marker (``PASS  drc  3 of 3 items passed, 1621 s``), with the SRAMs as black boxes. Only DRC was run at sign-off on the new layout. Its slack, electrical limits, LVS, routing and
-frozen logic were not checked, and the figures of signoff_south_4 describe the layout of 1127e9c,
+marker (``PASS  drc  3 of 3 items passed, 1621 s``), with the SRAMs as black boxes. Only DRC was run at sign-off on the new
+layout. Its slack, electrical limits, LVS, routing and frozen logic were not checked, and the figures of signoff_south_4 describe the layout of 1127e9c,
 not this one. The base was routed with the copy through detailed routing only: its limit rounds,
 finish, GDS and DRC did not run for lack of time, so its final DEF is still the one of signoff_12.
 
