@@ -155,3 +155,4 @@ ir_edge_2,IR drop fed at the met5 strap ends (base),,,,,,d037769 on ir_base_1 wi
 ir_cross,IR drop fed at the met5 strap ends: sign-off's solver (base),,,,,,OpenROAD on sign-off's database of ir_base_1 with the instance power of ir-base at 1.80 V: at the pins 1.38 mV as sign-off; at the strap ends VGND 14.1 mV (the flow's solver 17.7 mV) and VPWR 32.7 mV with the east ends left out by that solver (their last via4 is 40 um in); the flow's solver without those ends 36.8 mV
 ir_south_1,last limit rounds (south revision; stopped),-1.493 (flow; round 1),-501.8,0.119 (flow; round 1),45550,0,c09857b at four cores on the base of ir_base_1: placed utilization 0.511 and strip 0.645 (release 0.502 and 0.607); trial global route 45550 tracks over 115% and 1631 gcell edges short; detailed route 1475 violations and 1648 antenna nets after six rounds in 28 min; cleared by the first ECO round (0 and 0); placed pins: 563 of 563 signal pins and 167 of 167 supply pin shapes at the edges as the base's; stopped in the second last limit round
 ir_south_trial,IR drop fed at the met5 strap ends: trial (south revision),,,,,,release 1.0's final database of the revision with the grid of c09857b built again; sign-off's instance power of release 1.0 (254.5 mW at the typical corner) at 1.60 V: VPWR 1.20% (19.1 mV) and VGND 1.28% (20.5 mV) fed at the strap ends; worst at u_bank3_hi
+abstract_south_1,final and GDS (south revision),-0.169 (flow),-6.356,0.141 (flow),,0,f6fbff5 to 83b74e2 (stages to 15_limits built at 1585a9f and kept with make -o): cells' abstract copied with 23 hidden contacts as mcon obstructions; placement unchanged; 0 router violations; no routed contact within 0.19 um of a hidden one (u_ring.config_value[0] 2.900 um from its own); base routed to detailed route only (0 faults); sign-off --only drc (drc-south): PASS 3 of 3 in 1621 s on 3 cores; rest of sign-off not run
