@@ -54,7 +54,9 @@ step check_views_bad make VARIANT="$variant" check-views-bad
 # It takes SIGNOFF_JOBS cores (8 unless given), so that a layout run can go beside it.
 jobs=${SIGNOFF_JOBS:-8}
 # Only SIGNOFF PASS counts here; OPEN, with every miss on the pending list, is still a failure.
-step signoff bash -c "signoff run $config -D variant=$variant -j $jobs --out build/signoff/linosa_mee-$variant | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
+# SIGNOFF_OPTIONS adds options of the run, such as --record after a change of the layout.
+options=${SIGNOFF_OPTIONS:-}
+step signoff bash -c "signoff run $config -D variant=$variant -j $jobs $options --out build/signoff/linosa_mee-$variant | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
 
 # Own checks on the routed design
 step check_floorplan python3 scripts/check_floorplan.py --variant "$variant" --def "$stage/final.def" \
