@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started. Each row is a fault shown with a concrete case. Rows R1 to R10 come from that review, S1 to S5 from a second reading of the plan, S6 and S7 from a fresh reading of the south-edge revision's own macro plan, S8 from a fresh reading of a trial amendment to it, P1 to P3 from the protocol models and the first bench runs, and L1 to L15 from the layout trials and the full passes. Bench runs are those of the top-level testbench.
+The plan was reviewed against the requirements before design work started. Each row is a fault shown with a concrete case. Rows R1 to R10 come from that review, S1 to S5 from a second reading of the plan, S6 and S7 from a fresh reading of the south-edge revision's own macro plan, S8 from a fresh reading of a trial amendment to it, P1 to P3 from the protocol models and the first bench runs, L1 to L15 from the layout trials and the full passes, and V1 to V6 and C1 to C4 from fresh readings of the plan's revision after release 1.0 (floorplan, power grid and clock tree). Bench runs are those of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +192,53 @@ The plan was reviewed against the requirements before design work started. Each 
      - major
      - The revision places the base's routed netlist without its taps, diodes and buffers, keeps the base's chains and repairs only by sizing and buffering. Frozen logic then passes (run r19).
      - Sign-off frozen logic, equivalence with the base
+   * - V1
+     - The outline misses the specification's utilization, and a shorter outline alone cannot reach it: the base stands at 48.5% against 52% and the revision at 52.6 to 53.2% against 57%. Sized to 52% at the present width, the revision's band would hold its cells at about 0.76.
+     - serious
+     - Not fixed in this release. Both revisions are closed in their present outlines first. An outline at 52% and 57% needs its own macro arrangement, with region densities stated before it is taken.
+     - Floorplan check's utilization on both routed layouts, reported as measured (open)
+   * - V2
+     - Blocking logic from the channel between the memory rows, as a repeater strip, would have left the first plan's NVM channel at 93%.
+     - serious
+     - The strips are the gaps, the pin channel and the south strip of the floorplan as built, and they count as free area. The logic band and the strip under the notch keep their densities.
+     - Floorplan check's region densities and its check of the cells in the strips, placed and routed
+   * - V3
+     - The first beat of a read bypasses the slots, from the engine's output through the byte selects to ``hrdata``, so a read stage beside the pins does not take that path out of the output budget.
+     - serious
+     - The RAM window keeps its bypass. The NVM window's read stage could not be placed by its pins without a wall of congestion (runs e1, e4, x2), so the bypass stays and its paths share the mux's wire to the pins with the slot paths. Placement and the repair behind the tree keep part of the read data's budget back instead.
+     - Sign-off output setup on ``ahb_nvm_hrdata`` and ``ahb_ram_hrdata``
+   * - V4
+     - With met5 straps every 30 um, two strap ends in the base's bottom 60 um of the west and east edges were supply pins that the revision loses.
+     - serious
+     - No pin of the base, signal or supply, on the west or east edge lies within 100 um of the south edge. The bottom straps end at the core edges and are fed through met4, and supply pins keep their places in both revisions.
+     - Pin check with supply pins (``make VARIANT=south check-pins``, placed and routed), and its bad input
+   * - V5
+     - A 42 um gap with met4 straps of one net every 60 um holds both nets only at some offsets, leaving repeaters without a supply.
+     - minor
+     - Each gap column gets a strap of the net that the regular straps leave out there, and the power stage fails if a gap lacks either net.
+     - Power stage's check of the gaps, sign-off LVS
+   * - V6
+     - The revision's strip figure of 63 um came from the first outline.
+     - minor
+     - 3% of 1996.48 um is 59.89 um, rounded up to 23 rows, 62.56 um.
+     - Die-area goal of the revision's sign-off configuration
+   * - C1
+     - The SRAM clock pins lie below the band, behind 0.42 mm of macro and a 40 um gap, so a leaf in the band reaches them one stage late and near the slew limit, and a late SRAM clock eats into the half-cycle read.
+     - serious
+     - The gaps and the channel have rows, and the builder puts each SRAM's driving buffer there, 18 to 71 um from its clock pin. SRAM arrival is reported against the RAM controller's registers at the tree stage. The designed branch for each memory row was not built, and SRAMs can arrive up to 0.04 ns after those registers.
+     - Tree stage's SRAM clock report, own clock-pin slew check at both corners, sign-off setup and hold on the SRAM paths
+   * - C2
+     - A tree tuned to the slew limit at the typical corner reaches about twice that at the slow corner on loaded leaves.
+     - serious
+     - The builder's register slew aim of 0.15 ns is held at the slow corner.
+     - Own clock-pin slew check in ``make signoff``, both corners and modes
+   * - C3
+     - Leaves clustered by unit would part mask slices from the cipher stages that they feed, adding skew and hold buffers on 768 mask-bit paths.
+     - minor
+     - The builder clusters sinks by place, within 100 um, so a mask slice shares leaves with the stage beside it.
+     - Hold at the fast corner and the hold-buffer count of the routed layouts
+   * - C4
+     - The plan's paragraph undercounted what a port path loses to the tree: the register's offset from the mean plus 5% of its whole insertion.
+     - minor
+     - Stated in the specification's clock section.
+     - Sign-off port budgets at both corners

@@ -318,6 +318,8 @@ Clocks
 
 ``clk`` (10 ns) drives everything except the ring node, and ``clk_ring`` (40 ns) drives the ring node only. The two are asynchronous. Settings and status cross between them by a four-phase request and acknowledge handshake, with two-flop synchronizers (``cell_sync2``) on the request and acknowledge and data that stay stable while the request is high. No other signal crosses. The first stage of a synchronizer feeds only its second stage.
 
+The ``clk`` tree is the tree builder's: 10 to 13 levels of clkbuf_16 at the slow corner, 4.2 to 4.4 ns of insertion at the tree stage and 0.2 to 0.3 ns of skew, with each register's clock slew held under 0.15 ns there. Each SRAM's clock buffer stands in a gap or the pin channel, within 80 um of its clock pin. Port budgets count from the registers' mean arrival, so a port path loses its register's offset from the mean plus 5% of that register's whole insertion, at both corners, and a register path loses 5% of the tree's unshared part (run record "Repeater strips, the NVM window's read stage and the clock tree").
+
 Resets
 ~~~~~~
 
@@ -403,9 +405,9 @@ Two full-width memory rows run along the south side, one pin channel apart. Each
      - R0, pins down
      - 20 um below the north edge, from about 320 um east of the west edge, short of the notch
 
-The gaps between macros and the macro halos are under placement blockage and serve as routing channels. The south pins sit below the lower row's gaps and route north through them.
+Each macro keeps a halo of 10 um on its top and bottom faces and 5 um on its sides. The gaps between macros keep 31.9 um of rows, and with the pin channel and the strip along the south edge they are repeater strips: logic is kept out of them while it is placed, and the repair stages put buffers and ties there. Every net from a south pin or a macro output finds a row within about 80 um of its driver, and a long net through a gap one every 400 um at most. Each gap column has a met4 strap of each supply net. The strips count as free area. The south pins sit below the lower row's gaps and route north through them, and each port buffer stands at its pin.
 
-The macros' abstracts obstruct met1 and met2 completely and met3 and met4 over 97% of their area, so a memory row is a wall for every signal layer. The flow's copies of the abstracts close met3 over the whole macro, since wires in the slots of the kit's obstruction touch metal inside it, and a 0.5 um strip of met3 along each macro's top and bottom edge is kept free of wires (review row L6). The upper row's three gaps and two end strips give about 485 vertical tracks. No logic goes below the top of the upper row. The pin channel carries only the lower row's port 0 wires (about 260 nets) and the south pins' wires. It is 40 um tall, which is about 120 horizontal tracks, so the wires from a gap can fan out along a macro's pin face. A cell of logic in the channel would add wires through the gaps, since all it talks to lies above the upper row (run record "One logic region above the memory rows"). The channel and the strip along the south edge keep their rows, but global placement may not use them. They take only the buffers that repair puts on the wires across the rows, which are up to a millimetre long (review row L7).
+The macros' abstracts obstruct met1 and met2 completely and met3 and met4 over 97% of their area, so a memory row is a wall for every signal layer. The flow's copies of the abstracts close met3 over the whole macro, since wires in the slots of the kit's obstruction touch metal inside it, and a 0.5 um strip of met3 along each macro's top and bottom edge is kept free of wires (review row L6). The upper row's three gaps and two end strips give about 485 vertical tracks. No logic goes below the top of the upper row. The pin channel carries only the lower row's port 0 wires (about 260 nets) and the south pins' wires. It is 40 um tall, which is about 120 horizontal tracks, so the wires from a gap can fan out along a macro's pin face. A cell of logic in the channel would add wires through the gaps, since all it talks to lies above the upper row (run record "One logic region above the memory rows"). The channel, the gaps and the strip along the south edge take only the buffers that repair puts on the wires across the rows, which are up to a millimetre long (review rows L7 and V2).
 
 Regions
 ~~~~~~~
@@ -453,14 +455,14 @@ Pins
    * - south
      - ``key_*``, ``ring_*``, ``scan_*``, ``clk_ring``, ``rst_ring_n``
 
-There are about 660 pins. Every pin on the west or east edge lies beside the band, above the upper row, which keeps it clear of the 63 um revision strip. Signal pins are on met2 and met3.
+There are about 660 pins. No pin on the west or east edge, signal or supply, lies within 100 um of the south edge, which keeps them clear of the revision's 62.56 um strip (review row V4). Signal pins are on met2 and met3, supply pins on met5.
 
 Power grid
 ~~~~~~~~~~
 
 Standard-cell rails are on met1. Vertical straps on met4 run over the cell area, and horizontal straps on met5 run across the whole core and over the macros. Each macro's met4 ring is joined from met5. The block's supply pins are on met5, and signals route on met1 to met4 only.
 
-The static IR drop may be at most 3% per rail (48 mV at 1.60 V). Static analysis cannot tell which banks a workload uses, so every macro counts at 8 mW (80 mW for all ten) on top of the workload's own power. The block is one level, so the whole 3% is its own and no share goes to a parent, and no flat timing across a hierarchy is needed.
+The static IR drop may be at most 3% per rail (48 mV at 1.60 V). Static analysis cannot tell which banks a workload uses, so every macro counts at 8 mW (80 mW for all ten) on top of the workload's own power. A top can feed the block only at the ends of its met5 straps, since met5 is the top layer and the block covers it, so the 3% is shared: fed at its strap ends alone, the block's own drop is at most 1.5% per rail, and the top's grid up to the block's edge takes the rest. The met5 straps are 5 um wide for that (run record "Met5 straps for a top that feeds their ends"). The straps that end at the notch's west face are fed from the west alone and set the worst case. The met5 straps within 100 um of the south edge end at the core edges without a pin and are fed through met4. No flat timing across a hierarchy is needed.
 
 South-edge revision
 -------------------
