@@ -13,10 +13,6 @@ load_tree_timing func
 switch_test_controls
 set block [ord::get_db_block]
 set relimit_rounds 3
-# The sizes aim 0.1 ns past zero on sign-off's extraction, since a round's reroutes move the
-# worst paths by about that much: the base's rounds read -0.210, -0.086 and -0.064 ns aiming at
-# zero (base4, commit 279cff5).
-set setup_margin 0.1
 # The rounds also size cells for setup on sign-off's extraction, and go on while setup misses.
 # Sizes alone keep the logic that the revision's frozen check holds. In the revision they took a
 # 1x port buffer and 1x inverters behind a long port net from -0.613 to -0.075 ns at sign-off
