@@ -156,3 +156,23 @@ ir_cross,IR drop fed at the met5 strap ends: sign-off's solver (base),,,,,,OpenR
 ir_south_1,last limit rounds (south revision; stopped),-1.493 (flow; round 1),-501.8,0.119 (flow; round 1),45550,0,c09857b at four cores on the base of ir_base_1: placed utilization 0.511 and strip 0.645 (release 0.502 and 0.607); trial global route 45550 tracks over 115% and 1631 gcell edges short; detailed route 1475 violations and 1648 antenna nets after six rounds in 28 min; cleared by the first ECO round (0 and 0); placed pins: 563 of 563 signal pins and 167 of 167 supply pin shapes at the edges as the base's; stopped in the second last limit round
 ir_south_trial,IR drop fed at the met5 strap ends: trial (south revision),,,,,,release 1.0's final database of the revision with the grid of c09857b built again; sign-off's instance power of release 1.0 (254.5 mW at the typical corner) at 1.60 V: VPWR 1.20% (19.1 mV) and VGND 1.28% (20.5 mV) fed at the strap ends; worst at u_bank3_hi
 abstract_south_1,final and GDS (south revision),-0.169 (flow),-6.356,0.141 (flow),,0,f6fbff5 to 83b74e2 (stages to 15_limits built at 1585a9f and kept with make -o): cells' abstract copied with 23 hidden contacts as mcon obstructions; placement unchanged; 0 router violations; no routed contact within 0.19 um of a hidden one (u_ring.config_value[0] 2.900 um from its own); base routed to detailed route only (0 faults); sign-off --only drc (drc-south): PASS 3 of 3 in 1621 s on 3 cores; rest of sign-off not run
+e3,trial global route (scratch; base),-0.107 (placed),,,32317,,flow of 5463e40 without the read stage region at four threads: strips and port buffers at their pins; placed classes NVM in +0.14 out +0.608 and RAM in -0.107 out +0.564 (ideal clocks)
+e1,trial global route (scratch; base),-0.397 (placed),-24.042,0.180 (placed),86738,,5463e40 at four threads: NVM read stage (2845 cells) in a region x 10 to 369 um in front of its pins at density 0.55; wall of congestion along the region's east face
+e4,trial global route (scratch; base),-0.236 (placed),,,79795,,as e1 with the region at density 0.35 (x 10 to 575 um)
+e5,trial global route (scratch; base),0.008 (placed),,,34504,,as e3 with 1.2 ns of the bus read data's budget kept back in placement; NVM read data +1.047 ns and RAM +1.234 ns placed (e3 +0.608 and +0.564; release 1.0's placement +0.662 and +0.628)
+base1,global route (base),-0.581 (global route),-56.694,0.067 (global route),96727,,5463e40 with the read stage region: stopped at detailed routing
+base2,last limit rounds (base; stopped),-1.003 (sign-off extraction; round 1),-44.0,0.155,,0,49b6deb: clock nets held to met3 and met4; tree 13 levels and 4.23 to 4.35 ns at the tree stage; sign-off's arrivals 4.6 to 5.2 ns; stopped in the first round
+base3,final (base),-0.143 (sign-off extraction; round 4),-0.6,0.157,40720,0,b2a5f78: clock nets on every signal layer; key port +0.604 ns on sign-off's extraction of round 1 (release 1.0 -0.177 ns); the NVM read data left at -0.147 ns (the engine's bypass) and -0.095 ns (ap_slot)
+k0,tree stage (scratch; base),0.003 (tree stage),0,0.101,,,b2a5f78 on base3's placement: stage-12 classes NVM read data +0.467 and RAM +0.418 ns; -useful_skew 0.3 (k1) gave the same
+k2,tree stage (scratch; base),0.303 (tree stage),0,0.101,,,k0 with the read data repaired 0.6 ns tighter behind the tree: NVM +0.943 and RAM +0.940 ns; at 1.0 ns (k3) the inputs fell
+base4,final (base),-0.064 (sign-off extraction; round 4),-0.2,0.151,41321,0,279cff5: rounds -1.095 (a key port detour of 2.4 ns after the first limit round) then -0.210 -0.086 -0.064; own extraction -0.216 ns
+base5,last limit rounds (base; stopped),-2.302 (sign-off extraction; round 2),-918.0,0.156,41321,0,97b0c2b: the base's rounds buffer as well as size; the new buffers' nets went round the gaps; taken back
+base7,final (base),-0.121 (sign-off extraction; round 4),-0.8,0.152,41321,0,de46ec6: the rounds' sizes aimed 0.1 ns past zero; taken back
+base8,final (base),-0.064 (sign-off extraction; round 4),-0.2,0.151,41321,0,93ab260: final DEF byte for byte that of base4 (279cff5); trial overflow 35045; placed -0.052 ns; routed band 0.636 and strip 0.603
+x2,global route (scratch; base),-1.010 (global route),-70.658,0.106,78032,,b2a5f78 with the read stage region taken out after global placement and the placement run again from there: trial overflow 70008
+x4,global route (scratch; base),-3.440 (global route),-8927.863,-0.486,77787,,b2a5f78 with the NVM engine and its mask generator in a region x 500 to 1300 um: trial overflow 66271
+x6,global route (scratch; base),-1.009 (global route),-169.126,0.055,48970,,b2a5f78 with a smaller read stage (the read data's cone and slot registers; 2331 cells) in a region 60 um off the west edge at density 0.45: trial overflow 41340; tree stage NVM read data +0.914 ns
+c0,tree stage (scratch; base),,,,,,release 1.0's placement with the flow's tree: 10 to 12 levels; 3.73 to 4.00 ns (builder) and 0.267 ns of skew
+c6,tree stage (scratch; base),,,,,,c0 with clkinv_8 and clkinv_16 allowed: 12 to 15 levels of inverters; 3.25 to 3.44 ns and 0.190 ns; not taken (equivalence and frozen check not run on it)
+c10,tree stage (scratch; base),,,,,,placement of 49b6deb with the clock on every signal layer: 11 to 12 levels and 3.76 to 3.97 ns against 13 levels and 4.23 to 4.35 ns held to met3 and met4
+s4,final (south revision; stopped),-0.452 (sign-off extraction; round 1),-62.5,0.139,59132,0,revision of 279cff5 on base4's netlist (scratch clone): router clean after the first ECO; no u_check01 output in the limit reports; NVM window in -0.453 and out -0.203 ns in round 1

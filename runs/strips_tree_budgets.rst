@@ -148,8 +148,28 @@ Last rounds
 -----------
 
 The base's last limit rounds now also size cells for setup on sign-off's extraction, as the
-revision's did, and the rounds go on while setup misses. On base4 (commit 279cff5) they read
--0.120, -0.173 and -0.147 ns (base3) and -1.095, -0.210, -0.086 and -0.064 ns (base4, whose
-first limit round had left detours of up to 2.4 ns on the key port). Letting the base's rounds
-also buffer (commit 97b0c2b) took the second round to -2.302 ns and -918 ns of TNS, since the new
-buffers' nets were routed round the gaps, and it was taken back.
+revision's did, and the rounds go on while setup misses. Their figures on sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - rounds 1 to 4
+   * - base3 (b2a5f78)
+     - sizes
+     - -0.120, -0.173, -0.147, -0.143 ns
+   * - base4 (279cff5)
+     - sizes, after the tree's repair kept 0.6 ns of the read data back
+     - -1.095, -0.210, -0.086, -0.064 ns
+   * - base5 (97b0c2b)
+     - sizes and buffers
+     - -1.095, -2.302 ns (-918 ns TNS), stopped
+   * - base7 (de46ec6)
+     - sizes aimed 0.1 ns past zero
+     - -1.095, -0.220, -0.120, -0.121 ns
+
+The first round of base4 starts from the first limit round's detours, up to 2.4 ns on the key
+port's nets, which the rounds take out again. Buffers added in a round got nets that the router
+led round the gaps, and a margin on the sizes moved other paths, so both were taken back. base8
+(93ab260) builds base4's final DEF again byte for byte.
