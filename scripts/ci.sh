@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
-ci_route_iterations=3
+ci_route_iterations=5
 mkdir -p build/ci
 
 step() {
@@ -81,7 +81,7 @@ background+=(scan_flush scan_flush_bad)
 # The router's violations, negative slack and anything else the sign-off command finds there
 # fail unless signoff/pending lists them.
 step flow_route make ROUTE_END_ITER=$ci_route_iterations route
-step routed_signoff signoff run signoff/linosa_mee.toml -D layout=14_detail_route \
+step routed_signoff signoff run signoff/linosa_mee.toml -D layout=14_detail_route -D trial=-capped \
     --only placement,macros,grid,routing,constrained,sdc,exceptions,slack --out build/signoff/ci-routed
 step equiv make equiv NETLIST=build/linosa_mee-base/14_detail_route.v
 step equiv_bad make equiv-bad NETLIST=build/linosa_mee-base/14_detail_route.v

@@ -1,11 +1,14 @@
 include = "signoff/linosa_mee.limits.toml"
-name = "linosa_mee-$variant"
+name = "linosa_mee-$variant$trial"
 design = "design.json"
 patience = 3
 
 [vars]
 variant = "base"
 layout = "final"
+# A trial's runs carry its tag in their name, so that signoff/pending can list what only the
+# trial misses: CI's capped detailed route, before the ECO rounds, takes "-capped".
+trial = ""
 
 [files]
 synth = "build/linosa_mee-$variant/1_synth.v"
