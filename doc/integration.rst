@@ -751,11 +751,13 @@ figure left out, and ``make signoff`` runs both. After a layout change:
    signoff run signoff/linosa_mee.toml -D variant=base --only grid,power,ir --out build/signoff/ir-base
    make VARIANT=base IR_SIGNOFF=build/signoff/ir-base ir-edge
 
-The table gives the figures of this grid, each with the commit that built its layout. The
-revision was not laid out again with this grid in time: its figure is a trial on the release's
-layout, whose grid was built again by ``flow/4_pdn.tcl`` of c09857b and fed with sign-off's
-instance power at the typical corner, which is higher than the slow corner's (the same kind of
-trial on the release's base read 1.23% and 1.25%).
+The table gives the figures of this grid, each with the commit that built its layout. The first
+rows are those of the signed-off base (base8 at 93ab260, whose make signoff ran ``make ir-edge``
+on the activity of its own sign-off run). The trials came first: ir_base_1 was the release's base
+routed again with this grid, and the revision's trial is the release's layout with its grid built
+again by ``flow/4_pdn.tcl`` of c09857b and fed with sign-off's instance power at the typical
+corner, which is higher than the slow corner's (the same kind of trial on the release's base read
+1.23% and 1.25%).
 
 .. list-table::
    :header-rows: 1
@@ -766,6 +768,18 @@ trial on the release's base read 1.23% and 1.25%).
      - VPWR
      - VGND
      - run
+   * - base, base8 (93ab260)
+     - the pins, every met5 strap along its length (sign-off's own)
+     - typical, 1.80 V, 254.5 mW
+     - 1.38 mV, 0.077%
+     - 1.39 mV, 0.077%
+     - signoff_base8
+   * - base, base8 (93ab260)
+     - the strap ends alone
+     - slow, 1.60 V, the workload's activity of signoff_base8
+     - 18.97 mV, 1.19%
+     - 18.50 mV, 1.16%
+     - signoff_base8 (``make ir-edge``)
    * - base, ir_base_1 (c09857b)
      - the pins, every met5 strap along its length (sign-off's own)
      - typical, 1.80 V, 253.6 mW

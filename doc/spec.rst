@@ -526,6 +526,8 @@ Results
      - base (pass_11 and land_11, bad0ef1)
      - own plan, the base's routed logic (signoff_south_1, ee06177)
      - own plan, the base's routed logic at synthesis's sizes (signoff_south_4, 1127e9c)
+     - base with repeater strips (base8, 93ab260)
+     - own plan with repeater strips, the base8 logic (south8, 93ab260)
    * - density at placement, band and strip under the notch
      - 0.656, 0.676
      - 0.599, 0.638
@@ -534,6 +536,8 @@ Results
      - 0.591, 0.603
      - 0.622, 0.602
      - 0.619, 0.607
+     - 0.604, 0.572
+     - 0.632, 0.603
    * - trial global-route overflow (tracks)
      - 47,724
      - 33,363
@@ -542,6 +546,8 @@ Results
      - 28,391
      - not measured
      - not measured
+     - 35,045
+     - 52,221
    * - placed setup and hold (ns)
      - -0.069, +0.630
      - -0.057, +0.718
@@ -550,6 +556,8 @@ Results
      - -0.030, +0.341
      - not measured
      - not measured
+     - -0.052, +0.322
+     - +0.224, +0.224
    * - routed setup and hold (ns), the flow's extraction
      - not routed
      - -0.416, +0.133
@@ -558,10 +566,14 @@ Results
      - -0.548, +0.159
      - -0.717, +0.113
      - -0.180, +0.142
+     - -0.216, +0.160 (+0.012 and +0.157 at sign-off)
+     - -0.554, +0.155
    * - router violations
      - not routed
      - 39, all at the notch pins
      - 39, all at the notch pins
+     - 0
+     - 0
      - 0
      - 0
      - 0
@@ -574,6 +586,8 @@ Results
      - 0.628, 0.6505
      - 0.667, 0.653
      - 0.652, 0.649
+     - 0.636, 0.603
+     - 0.680, 0.657
 
 The revision routes as the base does, with all 563 pins off the south edge in their base positions. Its router violations are the same 39 markers where the notch pins meet the router's obstruction of the notch, and sign-off's routing, antenna, placement, macro and grid checks pass on it (run south_10). The routed setup misses are output paths, read data of both windows, as in the base. Sign-off's slack check finds 8 of 263 outputs short by up to 0.150 ns (5 by up to 0.155 ns in the base), and everything else met. The flow's own timing reads more of them, 114 outputs against 43. The data paths take the same 5.1 to 5.2 ns, but the bus ports' registers get their clock 0.56 to 0.63 ns after the register that the port budgets count from, against 0.49 ns in the base. The strip under the notch held the same cells as in the base in 7% less area, and the buffers after placement took it to 0.690 (south_10). Global placement now opens 70% of the revision's strip, 74 x 0.65 / 0.690, and the routed revision stands at 0.645 and 0.646 (south_12). Its routed netlist is proved equal to the base's with scan held off, both pass share separation, and its pins off the south edge are those of the base in the routed layouts too. Placed from the base's routed logic (signoff_south_1), the revision keeps the base's cell sizes and adds its own repairs, and its routed band and strip end at 0.667 and 0.653, over the target; its frozen logic then passes at sign-off. Starting each cell from synthesis's drive, with a tie cell of its own at each constant macro input, and sizing cells for setup on sign-off's extraction in the last limit rounds, it ends at 0.652 and 0.649 with setup at -0.075 ns on 8 endpoints at sign-off (signoff_south_4, 1127e9c); the band stays 0.2 points over.
 

@@ -176,3 +176,8 @@ c0,tree stage (scratch; base),,,,,,release 1.0's placement with the flow's tree:
 c6,tree stage (scratch; base),,,,,,c0 with clkinv_8 and clkinv_16 allowed: 12 to 15 levels of inverters; 3.25 to 3.44 ns and 0.190 ns; not taken (equivalence and frozen check not run on it)
 c10,tree stage (scratch; base),,,,,,placement of 49b6deb with the clock on every signal layer: 11 to 12 levels and 3.76 to 3.97 ns against 13 levels and 4.23 to 4.35 ns held to met3 and met4
 s4,final (south revision; stopped),-0.452 (sign-off extraction; round 1),-62.5,0.139,59132,0,revision of 279cff5 on base4's netlist (scratch clone): router clean after the first ECO; no u_check01 output in the limit reports; NVM window in -0.453 and out -0.203 ns in round 1
+signoff_base8,make signoff with --record (base),0.012 (sign-off),0,0.157 (sign-off),,0,SIGNOFF_OPTIONS=--record make signoff at 93ab260 on layout base8 (7 cores beside the revision's layout): SIGNOFF FAIL only because the pending rows of slack still stood; 28 pass; DRC LVS antenna routing electrical IR clocks mutants pass; own checks 15 pass (the sign-off step failed); IR fed at the strap ends 1.19% and 1.16%; power 254.5 mW
+signoff_base9,make signoff (base),0.012 (sign-off),0,0.157 (sign-off),,0,make signoff at 05f8c87 on layout base8 after the slack and floorplan rows went: SIGNOFF PASS 30 checks; own checks 16 of 16 pass
+south8,final and views (south revision),-0.554 (flow),-97.368,0.155 (flow),59132,0,make VARIANT=south gds views at 93ab260 on base8's routed netlist: placed 0.632 and 0.603; routed band 0.680 and strip 0.657; utilization 0.553; the last rounds held -0.452 ns from round 1 to round 4 on sign-off's extraction; trial overflow 52221
+signoff_south8,make signoff with --record (south revision),-0.453 (sign-off),-62.68,0.147 (sign-off),,0,SIGNOFF_OPTIONS=--record make VARIANT=south signoff at 62f95f5 on layout south8: SIGNOFF FAIL 28 pass; electrical failed only on its pending row (u_check01's outputs now within their limit); slack open; frozen DRC LVS routing pass; power 259.2 mW
+ci20,detailed route (CI: five iterations),-0.052 (placed),,0.322 (placed),35045,,landing check of 62f95f5 in a fresh clone with an empty HOME: 30 of 30 steps in 30 min beside signoff_south8; routed subset linosa_mee-base-capped open on its listed slack
