@@ -181,3 +181,4 @@ signoff_base9,make signoff (base),0.012 (sign-off),0,0.157 (sign-off),,0,make si
 south8,final and views (south revision),-0.554 (flow),-97.368,0.155 (flow),59132,0,make VARIANT=south gds views at 93ab260 on base8's routed netlist: placed 0.632 and 0.603; routed band 0.680 and strip 0.657; utilization 0.553; the last rounds held -0.452 ns from round 1 to round 4 on sign-off's extraction; trial overflow 52221
 signoff_south8,make signoff with --record (south revision),-0.453 (sign-off),-62.68,0.147 (sign-off),,0,SIGNOFF_OPTIONS=--record make VARIANT=south signoff at 62f95f5 on layout south8: SIGNOFF FAIL 28 pass; electrical failed only on its pending row (u_check01's outputs now within their limit); slack open; frozen DRC LVS routing pass; power 259.2 mW
 ci20,detailed route (CI: five iterations),-0.052 (placed),,0.322 (placed),35045,,landing check of 62f95f5 in a fresh clone with an empty HOME: 30 of 30 steps in 30 min beside signoff_south8; routed subset linosa_mee-base-capped open on its listed slack
+release-1.1,release,,,,,,the commit titled "Release 1.1": design flow and configurations of 62f95f5; base: signoff_base9 SIGNOFF PASS (layout base8 of 93ab260); revision: signoff_south8 SIGNOFF FAIL on the stale electrical row with slack open (layout south8 of 93ab260); signoff run --release not run; not signed off as a whole

@@ -173,3 +173,68 @@ The first round of base4 starts from the first limit round's detours, up to 2.4 
 port's nets, which the rounds take out again. Buffers added in a round got nets that the router
 led round the gaps, and a margin on the sizes moved other paths, so both were taken back. base8
 (93ab260) builds base4's final DEF again byte for byte.
+
+Sign-off
+--------
+
+The base's layout base8 (93ab260) was signed off with ``--record`` (signoff_base8), which failed
+only because the pending row of slack still stood, and again after that row and the routed
+floorplan's row went (signoff_base9, 05f8c87). Lines of the sign-off command's output:
+
+.. code-block:: text
+
+   signoff_base9 (base8)
+   PASS  slack        48 of 48 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS linosa_mee-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff_south8 (south8)
+   PASS  frozen       5 of 5 items passed
+   FAIL  electrical   19 of 20 items passed
+           fail pending/*: nothing fails under the pending row linosa_mee_south:electrical: remove the row
+   OPEN  slack        47 of 48 items passed
+           fail setup/func/ss_100C_1v60: -0.45329 ns (at least 0), ahb_nvm_hsize[0] to
+           u_nvm_port.slot_error[3]$_DFFE_PN0P_/D; 271 of 31334 endpoints miss, by 62.68 ns in all
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL linosa_mee_south (not signed off): 28 passed; failed: electrical; open: slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 base (signoff_12)
+     - base8 (signoff_base8)
+     - release 1.0 revision (signoff_south_4)
+     - south8 (signoff_south8)
+   * - setup, slow corner, func
+     - -0.425 ns (outputs), -0.177 ns (key port)
+     - +0.012 ns
+     - -0.075 ns on 8 endpoints
+     - -0.453 ns on 271 endpoints
+   * - hold, fast corner
+     - +0.156 ns
+     - +0.157 ns
+     - +0.147 ns
+     - +0.147 ns
+   * - electrical limits
+     - clean
+     - clean
+     - 7 outputs of ``u_check01`` over 27.56 fF
+     - clean
+   * - routed band, strip under the notch
+     - 0.628, 0.6505
+     - 0.636, 0.603
+     - 0.652, 0.649
+     - 0.680, 0.657
+   * - IR fed at the strap ends (``make ir-edge``)
+     - 5.04% (vectorless, ir_edge_1)
+     - 1.19%, 1.16%
+     - not measured
+     - 1.18%, 1.16%
+
+The revision's setup regressed. Its capture registers of the NVM window's inputs get their clock
+about 0.48 ns before the tree's mean arrival, from which the input budget counts, and with the
+margins the revision's repairs added 0.05 mm2 of cells to a band that is 0.167 mm2 smaller than
+the base's. No second routed layout of the base was signed off to show that its slack no longer scatters
+past zero: base4, base6 and base8 are one and the same layout, and its margin is only +0.012 ns.
