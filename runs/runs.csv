@@ -182,3 +182,4 @@ south8,final and views (south revision),-0.554 (flow),-97.368,0.155 (flow),59132
 signoff_south8,make signoff with --record (south revision),-0.453 (sign-off),-62.68,0.147 (sign-off),,0,SIGNOFF_OPTIONS=--record make VARIANT=south signoff at 62f95f5 on layout south8: SIGNOFF FAIL 28 pass; electrical failed only on its pending row (u_check01's outputs now within their limit); slack open; frozen DRC LVS routing pass; power 259.2 mW
 ci20,detailed route (CI: five iterations),-0.052 (placed),,0.322 (placed),35045,,landing check of 62f95f5 in a fresh clone with an empty HOME: 30 of 30 steps in 30 min beside signoff_south8; routed subset linosa_mee-base-capped open on its listed slack
 release-1.1,release,,,,,,the commit titled "Release 1.1": design flow and configurations of 62f95f5; base: signoff_base9 SIGNOFF PASS (layout base8 of 93ab260); revision: signoff_south8 SIGNOFF FAIL on the stale electrical row with slack open (layout south8 of 93ab260); signoff run --release not run; not signed off as a whole
+ci21,detailed route (CI: five iterations),-0.052 (placed),,0.322 (placed),35045,,landing check of 2d02a2b (release 1.1 named) in a fresh clone with an empty HOME: 30 of 30 steps in 27 min
