@@ -2,16 +2,23 @@
 // operations in a two-entry queue towards the scheduler: word writes to the
 // two halves of a block in back-to-back transfers are packed into one block,
 // every other write is sent with its byte mask for a read-modify-write, and
-// reads land in eight block slots. Inside INCR and WRAP bursts the port
-// fetches the following blocks ahead into free slots at one block every
-// 12/U cycles, and any write or new non-sequential transfer drops the slots.
+// reads land in block slots (8 at U = 3, 16 at U = 4 and 6). Inside INCR and
+// WRAP bursts the port fetches the following blocks ahead into free slots at
+// one block every 12/U cycles, and any write or new non-sequential transfer
+// drops the slots. A key drain drops the blocks ahead and ends the burst's
+// read-ahead, so that its later beats fetch their blocks again on demand.
 // We keep the bus inputs of an address phase away from the queue controls:
 // a write followed by a write waits one cycle in a pending register, where
 // the packing is decided from registers, and the slot lookup of a sequential
 // beat uses the address that the previous beat predicts.
 module ahb_port #(
   parameter int U = 6,
-  parameter int WINDOW_BITS = 14
+  parameter int WINDOW_BITS = 14,
+  // Read slots: the beat's own block and enough blocks ahead of it to cover a RAM read's
+  // round trip of 28 cycles at one block every 12/U cycles (7 at U = 3, 10 at U = 4 and 14
+  // at U = 6)
+  parameter int SLOTS = (U == 3) ? 8 : 16,
+  parameter int SLOT_W = $clog2(SLOTS)
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -46,10 +53,10 @@ module ahb_port #(
   output logic [7:0]             op_mask,
   output logic [63:0]            op_share0,
   output logic [63:0]            op_share1,
-  output logic [2:0]             op_slot,
+  output logic [SLOT_W-1:0]      op_slot,
 
   input  logic                   dec_next_valid,
-  input  logic [2:0]             dec_next_slot,
+  input  logic [SLOT_W-1:0]      dec_next_slot,
   input  logic [7:0]             dec_next_mask,
   input  logic [63:0]            dec_share0,
   input  logic [63:0]            dec_share1,
@@ -57,14 +64,13 @@ module ahb_port #(
   input  logic [63:0]            dec_base1,
 
   input  logic                   fwd_valid,
-  input  logic [2:0]             fwd_slot,
+  input  logic [SLOT_W-1:0]      fwd_slot,
   input  logic                   fwd_error,
   input  logic [63:0]            fwd_share0,
   input  logic [63:0]            fwd_share1
 );
 
   localparam int BW = WINDOW_BITS - 3;
-  localparam int SLOTS = 8;
   localparam int PACE = 12 / U;
   localparam logic [31:0] WINDOW_MASK = (WINDOW_BITS >= 32) ? 32'hFFFF_FFFF : (32'd1 << WINDOW_BITS) - 32'd1;
 
@@ -85,7 +91,7 @@ module ahb_port #(
     logic [7:0]    mask;
     logic [63:0]   share0;
     logic [63:0]   share1;
-    logic [2:0]    slot;
+    logic [SLOT_W-1:0] slot;
   } op_t;
 
   function automatic logic [7:0] byte_mask(input logic [2:0] offset, input logic [1:0] size);
@@ -115,7 +121,7 @@ module ahb_port #(
   logic                   ap_seq;
   logic                   ap_bad;
   logic                   ap_admitted;
-  logic [2:0]             ap_slot;
+  logic [SLOT_W-1:0]      ap_slot;
   logic                   error_second;
 
   // Pending write, waiting for the decision on packing
@@ -135,7 +141,7 @@ module ahb_port #(
 
   // Decrypted block arriving in this cycle, and its match with the beat
   logic                   dec_valid;
-  logic [2:0]             dec_slot;
+  logic [SLOT_W-1:0]      dec_slot;
   logic [7:0]             dec_mask;
   logic                   dec_match;
   logic [3:0]             dec_lower;
@@ -152,7 +158,7 @@ module ahb_port #(
   // Burst and read-ahead state
   logic                   ahead_setup;
   logic                   burst_wrap;
-  logic [2:0]             demand_slot;
+  logic [SLOT_W-1:0]      demand_slot;
   logic                   ahead_active;
   logic [BW-1:0]          ahead_next;
   logic [6:0]             ahead_left;
@@ -269,7 +275,7 @@ module ahb_port #(
 
   always_comb begin
     write_item.write = 1'b1;
-    write_item.slot = 3'd0;
+    write_item.slot = '0;
     if (packed_push) begin
       write_item.block = pending_block;
       write_item.mask = 8'hFF;
@@ -325,31 +331,31 @@ module ahb_port #(
   // Slot lookup and allocation
   logic [SLOTS-1:0] hit_vector;
   logic             slot_hit;
-  logic [2:0]       hit_index;
+  logic [SLOT_W-1:0] hit_index;
   logic [SLOTS-1:0] avail_vector;
-  logic [2:0]       avail_index;
+  logic [SLOT_W-1:0] avail_index;
 
   logic [SLOTS-1:0] reuse_vector;
-  logic [2:0]       free_index;
-  logic [2:0]       reuse_index;
+  logic [SLOT_W-1:0] free_index;
+  logic [SLOT_W-1:0] reuse_index;
 
   // Free slots with and without a drop in this cycle, chosen late by drop_all
   always_comb begin
-    hit_index = 3'd0;
-    free_index = 3'd0;
-    reuse_index = 3'd0;
+    hit_index = '0;
+    free_index = '0;
+    reuse_index = '0;
     for (int k = SLOTS - 1; k >= 0; k--) begin
       hit_vector[k] = slot_state[k] != SLOT_FREE && !slot_drop[k] && slot_block[k] == lookup_block;
       avail_vector[k] = slot_state[k] == SLOT_FREE;
       reuse_vector[k] = slot_state[k] == SLOT_FREE || slot_state[k] == SLOT_FULL;
       if (hit_vector[k]) begin
-        hit_index = 3'(k);
+        hit_index = SLOT_W'(k);
       end
       if (avail_vector[k]) begin
-        free_index = 3'(k);
+        free_index = SLOT_W'(k);
       end
       if (reuse_vector[k]) begin
-        reuse_index = 3'(k);
+        reuse_index = SLOT_W'(k);
       end
     end
   end
@@ -579,9 +585,9 @@ module ahb_port #(
 
   // Decrypted block of the next cycle, matched against the slot the beat will wait on then.
   // Every candidate slot is compared ahead, and the bus only picks the result.
-  logic [2:0] bus_slot;
-  logic [2:0] wait_slot;
-  logic [2:0] ap_slot_next;
+  logic [SLOT_W-1:0] bus_slot;
+  logic [SLOT_W-1:0] wait_slot;
+  logic [SLOT_W-1:0] ap_slot_next;
   logic       bus_slot_match;
   logic       wait_slot_match;
   logic       upper_next;
@@ -609,7 +615,7 @@ module ahb_port #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ap_slot <= 3'd0;
+      ap_slot <= '0;
     end else begin
       ap_slot <= ap_slot_next;
     end
@@ -642,14 +648,14 @@ module ahb_port #(
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      alloc_slot[k] = (read_push && drop_all) ? reuse_index == 3'(k) : ((read_push || ahead_push) && free_index == 3'(k));
+      alloc_slot[k] = (read_push && drop_all) ? reuse_index == SLOT_W'(k) : ((read_push || ahead_push) && free_index == SLOT_W'(k));
     end
   end
 
   assign new_block = slot_block[demand_slot] != lookup_block;
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      arrive[k] = (dec_valid && dec_slot == 3'(k)) || (fwd_valid && fwd_slot == 3'(k));
+      arrive[k] = (dec_valid && dec_slot == SLOT_W'(k)) || (fwd_valid && fwd_slot == SLOT_W'(k));
     end
   end
 
@@ -661,7 +667,7 @@ module ahb_port #(
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      beat_owns[k] = ap_valid && !ap_write && ap_admitted && ap_slot == 3'(k);
+      beat_owns[k] = ap_valid && !ap_write && ap_admitted && ap_slot == SLOT_W'(k);
     end
   end
 
@@ -678,10 +684,10 @@ module ahb_port #(
       if (arrive[k]) begin
         state_next[k] = (slot_drop[k] || drop_all) ? SLOT_FREE : SLOT_FULL;
         drop_next[k] = 1'b0;
-        error_next[k] = fwd_valid && fwd_slot == 3'(k) && fwd_error;
+        error_next[k] = fwd_valid && fwd_slot == SLOT_W'(k) && fwd_error;
       end else if (drop_all && slot_state[k] == SLOT_WAIT) begin
         drop_next[k] = 1'b1;
-      end else if (drop_all || (release_demand && demand_slot == 3'(k))) begin
+      end else if (drop_all || (release_demand && demand_slot == SLOT_W'(k))) begin
         state_next[k] = SLOT_FREE;
       end else if (drain && !beat_owns[k] && slot_state[k] == SLOT_WAIT) begin
         drop_next[k] = 1'b1;
@@ -717,10 +723,10 @@ module ahb_port #(
       if (alloc_slot[k]) begin
         slot_block[k] <= fetch_block;
       end
-      if (dec_valid && dec_slot == 3'(k)) begin
+      if (dec_valid && dec_slot == SLOT_W'(k)) begin
         slot_share0[k] <= merge_bytes(dec_mask, dec_base0, dec_share0);
         slot_share1[k] <= merge_bytes(dec_mask, dec_base1, dec_share1);
-      end else if (fwd_valid && fwd_slot == 3'(k)) begin
+      end else if (fwd_valid && fwd_slot == SLOT_W'(k)) begin
         slot_share0[k] <= fwd_share0;
         slot_share1[k] <= fwd_share1;
       end
@@ -735,7 +741,7 @@ module ahb_port #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_wrap <= 1'b0;
-      demand_slot <= 3'd0;
+      demand_slot <= '0;
       ahead_active <= 1'b0;
       ahead_next <= '0;
       ahead_left <= 7'd0;
@@ -766,6 +772,11 @@ module ahb_port #(
         demand_slot <= ap_slot_next;
       end
       if (read_admit && cand_seq && !slot_hit) begin
+        ahead_active <= 1'b0;
+      end
+      // A drain frees the slots ahead of the beat, and the commit behind it ends the read-ahead:
+      // blocks fetched ahead from here on would hold the slots that later beats need.
+      if (drain) begin
         ahead_active <= 1'b0;
       end
       if (read_push) begin

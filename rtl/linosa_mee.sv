@@ -75,6 +75,9 @@ module linosa_mee #(
   localparam int SLICES = 2 * U + 1;
   localparam int TAG_W = 6;
   localparam int NVM_TAG_W = 35;
+  // Read slots of each bus port: the beat's block and the blocks fetched ahead of it
+  localparam int SLOTS = (U == 3) ? 8 : 16;
+  localparam int SLOT_W = $clog2(SLOTS);
 
   // Scan chains are stitched after synthesis.
   assign scan_out = 16'd0;
@@ -98,17 +101,17 @@ module linosa_mee #(
   logic [7:0]  ram_op_mask;
   logic [63:0] ram_op_share0;
   logic [63:0] ram_op_share1;
-  logic [2:0]  ram_op_slot;
+  logic [SLOT_W-1:0] ram_op_slot;
   logic        ram_port_idle;
   logic        ram_dec_next_valid;
-  logic [2:0]  ram_dec_next_slot;
+  logic [SLOT_W-1:0] ram_dec_next_slot;
   logic [7:0]  ram_dec_next_mask;
   logic [63:0] ram_dec_share0;
   logic [63:0] ram_dec_share1;
   logic [63:0] ram_dec_base0;
   logic [63:0] ram_dec_base1;
   logic        ram_fwd_valid;
-  logic [2:0]  ram_fwd_slot;
+  logic [SLOT_W-1:0] ram_fwd_slot;
   logic        ram_fwd_error;
   logic [63:0] ram_fwd_share0;
   logic [63:0] ram_fwd_share1;
@@ -120,17 +123,17 @@ module linosa_mee #(
   logic [7:0]  nvm_op_mask;
   logic [63:0] nvm_op_share0;
   logic [63:0] nvm_op_share1;
-  logic [2:0]  nvm_op_slot;
+  logic [SLOT_W-1:0] nvm_op_slot;
   logic        nvm_port_idle;
   logic        nvm_dec_next_valid;
-  logic [2:0]  nvm_dec_next_slot;
+  logic [SLOT_W-1:0] nvm_dec_next_slot;
   logic [7:0]  nvm_dec_next_mask;
   logic [63:0] nvm_dec_share0;
   logic [63:0] nvm_dec_share1;
   logic [63:0] nvm_dec_base0;
   logic [63:0] nvm_dec_base1;
   logic        nvm_fwd_valid;
-  logic [2:0]  nvm_fwd_slot;
+  logic [SLOT_W-1:0] nvm_fwd_slot;
   logic        nvm_fwd_error;
   logic [63:0] nvm_fwd_share0;
   logic [63:0] nvm_fwd_share1;
@@ -231,7 +234,9 @@ module linosa_mee #(
   // Bus ports
   ahb_port #(
     .U(U),
-    .WINDOW_BITS(14)
+    .WINDOW_BITS(14),
+    .SLOTS(SLOTS),
+    .SLOT_W(SLOT_W)
   ) u_ram_port (
     .clk(clk),
     .rst_n(rst_n),
@@ -277,7 +282,9 @@ module linosa_mee #(
 
   ahb_port #(
     .U(U),
-    .WINDOW_BITS(32)
+    .WINDOW_BITS(32),
+    .SLOTS(SLOTS),
+    .SLOT_W(SLOT_W)
   ) u_nvm_port (
     .clk(clk),
     .rst_n(rst_n),
@@ -324,7 +331,8 @@ module linosa_mee #(
   // Scheduler
   sched #(
     .U(U),
-    .TAG_W(TAG_W)
+    .TAG_W(TAG_W),
+    .SLOT_W(SLOT_W)
   ) u_sched (
     .clk(clk),
     .rst_n(rst_n),

@@ -4,7 +4,8 @@
 // the sticky alarm causes.
 module sched #(
   parameter int U = 3,
-  parameter int TAG_W = 6
+  parameter int TAG_W = 6,
+  parameter int SLOT_W = 3
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -25,17 +26,17 @@ module sched #(
   input  logic [7:0]         ram_op_mask,
   input  logic [63:0]        ram_op_share0,
   input  logic [63:0]        ram_op_share1,
-  input  logic [2:0]         ram_op_slot,
+  input  logic [SLOT_W-1:0]  ram_op_slot,
   input  logic               ram_port_idle,
   output logic               ram_dec_next_valid,
-  output logic [2:0]         ram_dec_next_slot,
+  output logic [SLOT_W-1:0]  ram_dec_next_slot,
   output logic [7:0]         ram_dec_next_mask,
   output logic [63:0]        ram_dec_share0,
   output logic [63:0]        ram_dec_share1,
   output logic [63:0]        ram_dec_base0,
   output logic [63:0]        ram_dec_base1,
   output logic               ram_fwd_valid,
-  output logic [2:0]         ram_fwd_slot,
+  output logic [SLOT_W-1:0]  ram_fwd_slot,
   output logic               ram_fwd_error,
   output logic [63:0]        ram_fwd_share0,
   output logic [63:0]        ram_fwd_share1,
@@ -48,17 +49,17 @@ module sched #(
   input  logic [7:0]         nvm_op_mask,
   input  logic [63:0]        nvm_op_share0,
   input  logic [63:0]        nvm_op_share1,
-  input  logic [2:0]         nvm_op_slot,
+  input  logic [SLOT_W-1:0]  nvm_op_slot,
   input  logic               nvm_port_idle,
   output logic               nvm_dec_next_valid,
-  output logic [2:0]         nvm_dec_next_slot,
+  output logic [SLOT_W-1:0]  nvm_dec_next_slot,
   output logic [7:0]         nvm_dec_next_mask,
   output logic [63:0]        nvm_dec_share0,
   output logic [63:0]        nvm_dec_share1,
   output logic [63:0]        nvm_dec_base0,
   output logic [63:0]        nvm_dec_base1,
   output logic               nvm_fwd_valid,
-  output logic [2:0]         nvm_fwd_slot,
+  output logic [SLOT_W-1:0]  nvm_fwd_slot,
   output logic               nvm_fwd_error,
   output logic [63:0]        nvm_fwd_share0,
   output logic [63:0]        nvm_fwd_share1,
@@ -214,7 +215,8 @@ module sched #(
     .U(U),
     .BW(11),
     .TAG_W(TAG_W),
-    .WB_DEPTH(4)
+    .WB_DEPTH(4),
+    .SLOT_W(SLOT_W)
   ) u_ram (
     .clk(clk),
     .rst_n(rst_n),
@@ -295,7 +297,8 @@ module sched #(
   sched_channel #(
     .U(U),
     .BW(29),
-    .TAG_W(TAG_W)
+    .TAG_W(TAG_W),
+    .SLOT_W(SLOT_W)
   ) u_nvm (
     .clk(clk),
     .rst_n(rst_n),

@@ -9,7 +9,9 @@ module sched_channel #(
   parameter int U = 3,
   parameter int BW = 11,
   parameter int TAG_W = 6,
-  parameter int WB_DEPTH = 0
+  parameter int WB_DEPTH = 0,
+  // Read slot of the bus port, carried with a read and its tag
+  parameter int SLOT_W = 3
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -27,10 +29,10 @@ module sched_channel #(
   input  logic [7:0]           op_mask,
   input  logic [63:0]          op_share0,
   input  logic [63:0]          op_share1,
-  input  logic [2:0]           op_slot,
+  input  logic [SLOT_W-1:0]    op_slot,
 
   output logic                 dec_next_valid,
-  output logic [2:0]           dec_next_slot,
+  output logic [SLOT_W-1:0]    dec_next_slot,
   output logic [7:0]           dec_next_mask,
   output logic [63:0]          dec_share0,
   output logic [63:0]          dec_share1,
@@ -38,7 +40,7 @@ module sched_channel #(
   output logic [63:0]          dec_base1,
 
   output logic                 fwd_valid,
-  output logic [2:0]           fwd_slot,
+  output logic [SLOT_W-1:0]    fwd_slot,
   output logic                 fwd_error,
   output logic [63:0]          fwd_share0,
   output logic [63:0]          fwd_share1,
@@ -305,7 +307,7 @@ module sched_channel #(
   assign mem_req_valid = issue_read || wb_ready;
   assign mem_req_write = !issue_read;
   assign mem_req_block = issue_read ? op_block : entry_block[wb_index];
-  assign mem_req_tag = {op_block, (op_write ? KIND_MERGE : KIND_READ), (op_write ? 4'(free_index) : {1'b0, op_slot})};
+  assign mem_req_tag = {op_block, (op_write ? KIND_MERGE : KIND_READ), (op_write ? 4'(free_index) : 4'(op_slot))};
   assign wb_taken = !issue_read && wb_ready && mem_req_ready;
 
   // Cipher input: read data first, then the oldest queued write
@@ -325,7 +327,7 @@ module sched_channel #(
 
   // Answers to the port: the decrypted block with the merge base, announced a cycle ahead
   assign dec_next_valid = plain_next || bypass_next;
-  assign dec_next_slot = plain_next ? cipher_next_tag[2:0] : op_slot;
+  assign dec_next_slot = plain_next ? cipher_next_tag[SLOT_W-1:0] : op_slot;
   assign dec_next_mask = bypass_next ? entry_mask[next_index] : 8'h00;
   assign dec_share0 = cipher_out_share0;
   assign dec_share1 = cipher_out_share1;
@@ -333,7 +335,7 @@ module sched_channel #(
   assign dec_base1 = merge_base1;
 
   assign fwd_valid = accept_forward || rsp_fail && rsp_kind == KIND_READ;
-  assign fwd_slot = rsp_fail ? mem_rsp_tag[2:0] : op_slot;
+  assign fwd_slot = rsp_fail ? mem_rsp_tag[SLOT_W-1:0] : op_slot;
   assign fwd_error = rsp_fail;
   assign fwd_share0 = hit_share0;
   assign fwd_share1 = hit_share1;
@@ -424,16 +426,19 @@ module sched_channel #(
     end
   end
 
-  // Counters
-  logic read_done;
-  assign read_done = plain_now || merge_now || (rsp_fail && rsp_taken);
+  // Counters. A read ends when its block leaves the cipher or when its error response is taken. The two
+  // can meet in one cycle, so each counts on its own.
+  logic read_deciphered;
+  logic read_failed;
+  assign read_deciphered = plain_now || merge_now;
+  assign read_failed = rsp_fail && rsp_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reads_in_flight <= 5'd0;
       wb_wait <= 3'd0;
     end else begin
-      reads_in_flight <= reads_in_flight + 5'(issue_read) - 5'(read_done);
+      reads_in_flight <= reads_in_flight + 5'(issue_read) - 5'(read_deciphered) - 5'(read_failed);
       if (!wb_ready || wb_taken) begin
         wb_wait <= 3'd0;
       end else if (!wb_urgent) begin
