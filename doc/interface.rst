@@ -6,7 +6,7 @@ linosa-mee sits between the bus matrix and the memories of the secure element. T
 Data units
 ----------
 
-A word is 32 bits. A block is 64 bits, two words at byte offsets 0 and 4 of an 8-byte aligned address, with byte lanes little-endian. The bus carries one word per transfer in two shares. Bits 31:0 of ``hwdata`` and ``hrdata`` are share 0 and bits 63:32 are share 1, so the word is ``hwdata[31:0] ^ hwdata[63:32]``. The byte lanes of each share follow the AHB rules for ``haddr[1:0]`` and ``hsize``. Shares of read data are freshly masked, so a testbench compares only the XOR of the two shares.
+A word is 32 bits. A block is 64 bits, two words at byte offsets 0 and 4 of an 8-byte aligned address, with byte lanes little-endian. The bus carries one word per transfer in two shares. Bits 31:0 of ``hwdata`` and ``hrdata`` are share 0 and bits 63:32 are share 1, so the word is ``hwdata[31:0] ^ hwdata[63:32]``. The byte lanes of each share follow the AHB rules for ``haddr[1:0]`` and ``hsize``. Shares of read data from memory are freshly masked, and a read answered from a pending write returns the written bytes in the shares that they came in, so a testbench compares only the XOR of the two shares.
 
 The tweak of a block is the 64-bit value ``{32'h0, A}``, where ``A`` is the byte address of the block in its window (bits 2:0 zero). The RAM window and the NVM window each have their own key.
 
@@ -133,7 +133,7 @@ Both windows are AHB-Lite slaves with the usual pipelined address and data phase
 
 The RAM window holds 16 KB. Bits 13:0 of ``ahb_ram_haddr`` address it, and a transfer with any of bits 31:14 set gets the ERROR response. The NVM window passes the block address ``{haddr[31:3], 3'b000}`` to the NVM controller unchanged.
 
-Writes are posted. A write data phase normally completes with OKAY in one cycle, and the data reaches memory later. Two word writes to the two words of one block in consecutive transfers (a burst, or two single transfers back to back) are packed into one block and encrypted once. Any other write (a lone word, a halfword or a byte) is a partial write: the engine reads the block, decrypts it, merges the new bytes share by share, encrypts the result and writes it back. A partial write to the NVM window costs one NVM read and one NVM write.
+Writes are posted. A write data phase normally completes with OKAY in one cycle, and the data reaches memory later. Two word writes to the two words of one block in consecutive transfers with no IDLE or BUSY cycle between them (a burst, or two single transfers back to back) are packed into one block and encrypted once. Any other write (a lone word, a halfword or a byte) is a partial write: the engine reads the block, decrypts it, merges the new bytes share by share, encrypts the result and writes it back. A partial write to the NVM window costs one NVM read and one NVM write.
 
 Reads hold ``hreadyout`` low until the word is available. Inside INCR and WRAP bursts the port reads ahead: after the first block it fetches the following blocks of the burst (a WRAP burst's critical block first, an INCR burst of undefined length up to eight blocks ahead), never across a 1 KB boundary, at one block every 12/U cycles. Blocks fetched ahead and not used are dropped. A write to a block that was read ahead cancels that block, and a later read of it fetches it again.
 
@@ -160,7 +160,7 @@ U is the number of S-box layers that each engine unrolls (3 in this build). It c
    * - sustained writes, bursts of words on one window
      - one word per cycle, one block every 12/U cycles
    * - sustained burst reads, after the first block
-     - one word per cycle, one block every 12/U cycles
+     - one word per cycle, one block every 12/U cycles, on the RAM window. On the NVM window, inside fixed-length bursts; in an undefined-length INCR burst the rate depends on the controller's latency
    * - both windows at once
      - each window keeps its own rate
 
@@ -176,7 +176,7 @@ NVM controller port
 
 The request and response channels are valid/ready channels: a beat moves on a rising edge where both are high, and a valid beat holds its contents until it moves. Every request gets exactly one response, in request order, writes included. For a write the response data is ignored and ``nvm_rsp_error`` reports the failure of the write. At most eight requests are outstanding. Requests carry ciphertext and the block byte address. ``nvm_rsp_ready`` is low while the engine cannot take a response (for example while the NVM engine's entry buffer is full), and the controller then holds its response. The controller must answer every request within 1,000 cycles. Responses that arrive after ``rst_n`` for requests sent before it are dropped, which relies on that bound because no new request is sent until start-up is done.
 
-A read error cancels the transfer that needed the data: a bus read gets ERROR, a partial write is not written back. A write error, or the cancelled write-back of a partial write, cannot be reported on the bus because the write was posted, so it sets a cause bit and the alarm.
+A read error cancels the transfer that needed the data: a bus read gets ERROR, a partial write is not written back. A later read of the block returns it without the cancelled write's bytes. A write error, or the cancelled write-back of a partial write, cannot be reported on the bus because the write was posted, so it sets a cause bit and the alarm.
 
 Key port
 --------
@@ -197,7 +197,7 @@ A channel key is eight 32-bit beats, ``w0`` and ``k0`` in two shares each. A bea
    * - 6, 7
      - ``k0`` share 1, bits 31:0 and 63:32
 
-``key_channel`` is 0 for the RAM window and 1 for the NVM window. A load is committed only when the eight beats of one channel have arrived in index order 0 to 7. A beat with index 0 always starts a new load. Any other beat that is not the next expected one (a wrong index or a different channel) is taken and dropped, the partial load is discarded, and the next load must start again at index 0. ``rst_n`` discards a partial load and clears both keys. Before beat 7 is taken, the engine stops admitting new transfers on that channel and waits until the channel has drained. A transfer is admitted when its data phase proceeds, so a transfer whose address phase was sampled but whose data phase is held (``hreadyout`` low) by the drain is not yet admitted. ``key_ready`` is low during the drain. Every transfer whose data phase completed before the commit uses the old key, and every transfer admitted after it, including one held in its data phase across the commit, uses the new key. Data stored under the old key is not re-encrypted. The commit drops the channel's read-ahead blocks, so later beats of a burst that started before it are fetched again and decrypted with the new key. ``key_ready`` is low while ``rst_n`` is low and until start-up is done.
+``key_channel`` is 0 for the RAM window and 1 for the NVM window. A load is committed only when the eight beats of one channel have arrived in index order 0 to 7. A beat with index 0 always starts a new load. Any other beat that is not the next expected one (a wrong index or a different channel) is taken and dropped, the partial load is discarded, and the next load must start again at index 0. ``rst_n`` discards a partial load and clears both keys. Before beat 7 is taken, the engine stops admitting new transfers on that channel and waits until the channel has drained. The drain starts when beat 6 is taken, and the channel admits no transfer from then until beat 7 is taken or the load is discarded. A transfer is admitted when its data phase proceeds, so a transfer whose address phase was sampled but whose data phase is held (``hreadyout`` low) by the drain is not yet admitted. ``key_ready`` is low during the drain. Every transfer whose data phase completed before the commit uses the old key, and every transfer admitted after it, including one held in its data phase across the commit, uses the new key. Data stored under the old key is not re-encrypted. The commit drops the channel's read-ahead blocks, so later beats of a burst that started before it are fetched again and decrypted with the new key. ``key_ready`` is low while ``rst_n`` is low and until start-up is done.
 
 Entropy port and start-up
 -------------------------
@@ -257,14 +257,14 @@ The ring carries 8-bit frames through every node of the secure element. ``linosa
      - ``CONFIG``
      - read, write
      - 0x03
-     - 0 read-ahead enable, 1 clock gating enable
+     - 0 read-ahead enable, 1 clock gating enable, bits 7:2 read 0 and ignore writes
    * - 4
      - ``PARAM``
      - read
      - U
      - bits 3:0 the unroll factor U
 
-Other register numbers read 0 and ignore writes. ``STATUS`` and ``CAUSE`` are sampled from the core domain, and ``CONFIG`` writes and ``CAUSE`` clears are carried to the core domain, by a request and acknowledge handshake. A read returns a value that is at most 12 ``clk_ring`` cycles old. A write takes effect in the core domain within 12 ``clk_ring`` cycles. While ``rst_n`` is low the core side does not answer, so ``STATUS`` and ``CAUSE`` read the last value that crossed. For about ten ``clk_ring`` cycles after ``rst_ring_n`` is released they read 0x00, until the first crossing completes. After ``rst_n`` alone the core uses ``CONFIG`` 0x03 until the next crossing (within 12 ``clk_ring`` cycles, well before start-up is done), which restores the ring's value. ``CONFIG`` lives in the ring domain and survives ``rst_n``. Clearing read-ahead takes effect for the next burst. Clock gating changes no function.
+Other register numbers read 0 and ignore writes. ``STATUS`` and ``CAUSE`` are sampled from the core domain, and ``CONFIG`` writes and ``CAUSE`` clears are carried to the core domain, by a request and acknowledge handshake. A read returns a value that is at most 12 ``clk_ring`` cycles old. A write takes effect in the core domain within 12 ``clk_ring`` cycles. While ``rst_n`` is low the core side does not answer, so ``STATUS`` and ``CAUSE`` read the last value that crossed. For about ten ``clk_ring`` cycles after ``rst_ring_n`` is released they read 0x00, until the first crossing completes. After ``rst_n`` alone the core uses ``CONFIG`` 0x03 until the next crossing (within 12 ``clk_ring`` cycles, well before start-up is done), which restores the ring's value. ``CONFIG`` lives in the ring domain and survives ``rst_n``. A change of read-ahead takes effect from the next burst. Clock gating changes no function.
 
 Resets
 ------
@@ -298,9 +298,9 @@ Requests that meet on one resource
    * - case
      - outcome
    * - store then load of one block, whole-block store
-     - the load returns the stored data within 28 cycles
+     - the load returns the stored data within 28 cycles (on the NVM window while the store is still pending)
    * - store then load of one block, partial store
-     - the load returns the merged data within 28 cycles
+     - the load returns the merged data within 28 cycles (on the NVM window while the store is still pending)
    * - partial write against a later read of the same block
      - the read returns the merged data
    * - two partial writes to one block

@@ -316,7 +316,7 @@ Clocks, resets and start-up
 Clocks
 ~~~~~~
 
-``clk`` (10 ns) drives everything except the ring node, and ``clk_ring`` (40 ns) drives the ring node only. The two are asynchronous. Settings and status cross between them by a four-phase request and acknowledge handshake, with two-flop synchronizers (``cell_sync2``) on the request and acknowledge and data that stay stable while the request is high. No other signal crosses. The first stage of a synchronizer feeds only its second stage.
+``clk`` (10 ns) drives everything except the ring node, and ``clk_ring`` (40 ns) drives the ring node only. The two are asynchronous. Settings and status cross between them by a four-phase request and acknowledge handshake, with two-flop synchronizers (``cell_sync2``) on the request and acknowledge and data that stay stable while the request is high. No other signal crosses. The first stage of a synchronizer feeds only its second stage and, after scan insertion, the scan input of the next flop in its chain.
 
 The ``clk`` tree is the tree builder's: 10 to 13 levels of clkbuf_16 at the slow corner, 4.2 to 4.4 ns of insertion at the tree stage and 0.2 to 0.3 ns of skew, with each register's clock slew held under 0.15 ns there. Each SRAM's clock buffer stands in a gap or the pin channel, within 80 um of its clock pin. Port budgets count from the registers' mean arrival, so a port path loses its register's offset from the mean plus 5% of that register's whole insertion, at both corners, and a register path loses 5% of the tree's unshared part (run record "Repeater strips, the NVM window's read stage and the clock tree").
 
