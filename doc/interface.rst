@@ -135,7 +135,7 @@ The RAM window holds 16 KB. Bits 13:0 of ``ahb_ram_haddr`` address it, and a tra
 
 Writes are posted. A write data phase normally completes with OKAY in one cycle, and the data reaches memory later. Two word writes to the two words of one block in consecutive transfers with no IDLE or BUSY cycle between them (a burst, or two single transfers back to back) are packed into one block and encrypted once. Any other write (a lone word, a halfword or a byte) is a partial write: the engine reads the block, decrypts it, merges the new bytes share by share, encrypts the result and writes it back. A partial write to the NVM window costs one NVM read and one NVM write.
 
-Reads hold ``hreadyout`` low until the word is available. Inside INCR and WRAP bursts the port reads ahead: after the first block it fetches the following blocks of the burst (a WRAP burst's critical block first, an INCR burst of undefined length up to eight blocks ahead), never across a 1 KB boundary, at one block every 12/U cycles. Blocks fetched ahead and not used are dropped. A write to a block that was read ahead cancels that block, and a later read of it fetches it again.
+Reads hold ``hreadyout`` low until the word is available. Inside INCR and WRAP bursts the port reads ahead: after the first block it fetches the following blocks of the burst (a WRAP burst's critical block first, an INCR burst of undefined length up to 7 blocks ahead of the beat at U = 3 and 15 at U = 4 and 6), never across a 1 KB boundary, at one block every 12/U cycles. Blocks fetched ahead and not used are dropped. A write to a block that was read ahead cancels that block, and a later read of it fetches it again.
 
 The ERROR response takes two cycles as AHB-Lite requires, raises no alarm, and changes no memory. A transfer gets ERROR when:
 
@@ -197,7 +197,7 @@ A channel key is eight 32-bit beats, ``w0`` and ``k0`` in two shares each. A bea
    * - 6, 7
      - ``k0`` share 1, bits 31:0 and 63:32
 
-``key_channel`` is 0 for the RAM window and 1 for the NVM window. A load is committed only when the eight beats of one channel have arrived in index order 0 to 7. A beat with index 0 always starts a new load. Any other beat that is not the next expected one (a wrong index or a different channel) is taken and dropped, the partial load is discarded, and the next load must start again at index 0. ``rst_n`` discards a partial load and clears both keys. Before beat 7 is taken, the engine stops admitting new transfers on that channel and waits until the channel has drained. The drain starts when beat 6 is taken, and the channel admits no transfer from then until beat 7 is taken or the load is discarded. A transfer is admitted when its data phase proceeds, so a transfer whose address phase was sampled but whose data phase is held (``hreadyout`` low) by the drain is not yet admitted. ``key_ready`` is low during the drain. Every transfer whose data phase completed before the commit uses the old key, and every transfer admitted after it, including one held in its data phase across the commit, uses the new key. Data stored under the old key is not re-encrypted. The commit drops the channel's read-ahead blocks, so later beats of a burst that started before it are fetched again and decrypted with the new key. ``key_ready`` is low while ``rst_n`` is low and until start-up is done.
+``key_channel`` is 0 for the RAM window and 1 for the NVM window. A load is committed only when the eight beats of one channel have arrived in index order 0 to 7. A beat with index 0 always starts a new load. Any other beat that is not the next expected one (a wrong index or a different channel) is taken and dropped, the partial load is discarded, and the next load must start again at index 0. ``rst_n`` discards a partial load and clears both keys. Before beat 7 is taken, the engine stops admitting new transfers on that channel and waits until the channel has drained. The drain starts when beat 6 is taken, and the channel admits no transfer from then until beat 7 is taken or the load is discarded. A transfer is admitted when its data phase proceeds, so a transfer whose address phase was sampled but whose data phase is held (``hreadyout`` low) by the drain is not yet admitted. ``key_ready`` is low during the drain. Every transfer whose data phase completed before the commit uses the old key, and every transfer admitted after it, including one held in its data phase across the commit, uses the new key. Data stored under the old key is not re-encrypted. The commit drops the channel's read-ahead blocks and ends the read-ahead of a burst that started before it, so each later beat of that burst fetches its block again when it is read and decrypts it with the new key. ``key_ready`` is low while ``rst_n`` is low and until start-up is done.
 
 Entropy port and start-up
 -------------------------

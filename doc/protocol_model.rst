@@ -24,7 +24,7 @@ Models
    * - table entries (8 in the RTL)
      - 2
      - 2
-   * - read slots (8 in the RTL)
+   * - read slots (8 in the RTL at U = 3)
      - 2
      - 2
    * - operation queue
@@ -146,7 +146,7 @@ Decisions
 
 The note and the interface leave some things open, and the models had to pick one:
 
-* Read slots at a key commit. The commit drops every read slot and ends the burst, as above. The note's drain rules should say so, or the interface should say that the beats of a burst started before the commit keep the old key.
+* Read slots at a key commit. The commit drops every read slot and ends the burst's read-ahead, as above and as the note's drain rules say.
 * A word pair is one operation. The hold register turns two back-to-back word writes into one whole-block write, so the models send the pair as one step and do not model a partner admitted during a drain separately.
 * A non-sequential read drops every slot at its address phase, even when it then has to wait for a free slot because the dropped slots are still waiting for their data.
 * A read slot of an INCR burst is freed when its beat is answered. WRAP bursts, which keep their slots, are not modelled.

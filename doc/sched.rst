@@ -37,9 +37,9 @@ The queue counts its room before the pop of the same cycle, so what the port pus
 
 Writes complete in one cycle while the queue has room. A word write whose next address phase (sampled at the same edge as its data) is a word write to the other word of the same block is held in a one-block hold register. The partner is then admitted even during a key drain, and the two words leave as one whole-block write. Every other write leaves as a partial write. Two word writes with an idle cycle between them are therefore two partial writes. To keep the bus inputs off long paths, the packing decision is taken from registers a cycle after the second address phase: a word write followed by another write waits one cycle in a pending register before it leaves, while a write followed by a read or an idle cycle leaves at once. The bus sees no difference. A sequential read beat is looked up in the read slots at the address that follows the previous beat, as AHB-Lite requires it to carry.
 
-The port has eight read slots. Each is free, waiting for data, or full, and a waiting slot can be marked as dropped. A read that is not a sequential beat of the current burst drops every slot, then takes a free slot and issues a read. A sequential beat looks its block up among the slots. A hit waits for the slot to fill, and a miss issues its own read and stops read-ahead for the rest of the burst. A slot that receives an error answers its beat with ERROR.
+The port has 8 read slots at U = 3 and 16 at U = 4 and 6, enough for the blocks ahead of the beat to cover a RAM read's 28 cycles at the cipher's rate (7, 10 and 14 blocks are needed at U = 3, 4 and 6). Each is free, waiting for data, or full, and a waiting slot can be marked as dropped. A read that is not a sequential beat of the current burst drops every slot, then takes a free slot and issues a read. A sequential beat looks its block up among the slots. A hit waits for the slot to fill, and a miss issues its own read and stops read-ahead for the rest of the burst. A slot that receives an error answers its beat with ERROR.
 
-Read-ahead runs while ``CONFIG`` bit 0 is set, after the first beat of an INCR or WRAP burst. It issues one block every 12/U cycles in burst order, the critical block of a WRAP first, for fixed-length bursts up to the last block of the burst and for undefined-length INCR up to the 1 KB boundary. It waits while no slot is free, so at most seven blocks are fetched ahead of the beat being read. It pauses during a key drain, and it stops when the burst ends (an address phase that is neither SEQ nor BUSY) and on a miss as above. An INCR burst frees the slot of a block once the beats have moved past it. A WRAP burst keeps its slots until it ends, because its last beat can come back to the critical block. A write drops every slot, so a block fetched ahead is never used after a write and is fetched again by a later read.
+Read-ahead runs while ``CONFIG`` bit 0 is set, after the first beat of an INCR or WRAP burst. It issues one block every 12/U cycles in burst order, the critical block of a WRAP first, for fixed-length bursts up to the last block of the burst and for undefined-length INCR up to the 1 KB boundary. It waits while no slot is free, so at most 7 blocks (15 at U = 4 and 6) are fetched ahead of the beat being read. A key drain frees every slot but the one that the waiting beat owns and ends the read-ahead of the burst, so the later beats miss and each fetches its own block under the new key. Read-ahead also stops when the burst ends (an address phase that is neither SEQ nor BUSY) and on a miss as above. An INCR burst frees the slot of a block once the beats have moved past it. A WRAP burst keeps its slots until it ends, because its last beat can come back to the critical block. A write drops every slot, so a block fetched ahead is never used after a write and is fetched again by a later read.
 
 Scheduler tables
 ----------------
@@ -84,7 +84,7 @@ An entry also holds the block address, the byte mask, both plaintext shares and 
 
 A queue of entry numbers, as deep as the table, gives the order of encryption. An entry joins it when it becomes ``QUEUED``, and the cipher takes the oldest. The cipher has a fixed latency, so the ciphertext leaves in the same order. It goes from the cipher's ciphertext register, with its entry number, into a write-back queue, and the memory side writes back from its head, taking the block address from the entry. Writes to one block therefore reach memory in bus order. The entry is freed when its write-back is taken.
 
-A counter tracks reads between their memory request and the end of their decryption. The channel is empty when no entry is in use, this counter is zero, the cipher is idle, the NVM side has no request outstanding and the port has nothing queued or held. The channel reports ``drained`` to the keystore when it is empty, and ``STATUS`` shows a channel as busy when it is not.
+A counter tracks reads between their memory request and the end of their decryption, or the taking of their error response. A read that leaves the cipher and an error response taken in the same cycle count as two ends. The channel is empty when no entry is in use, this counter is zero, the cipher is idle, the NVM side has no request outstanding and the port has nothing queued or held. The channel reports ``drained`` to the keystore when it is empty, and ``STATUS`` shows a channel as busy when it is not.
 
 Operation rules
 ---------------
