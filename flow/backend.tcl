@@ -373,14 +373,14 @@ proc buffer_macro_outputs {reports} {
 # round the whole upper row of macros (1.823 and 1.639 ns at sign-off, signoff_south_1), and they
 # made the worst setup paths. A load over the slew limit whose way from its driver, along the
 # routed wires of the round's DEF, is more than twice the distance and detour_min um longer gets
-# a buffer half way along that way, outside the macros and their halos
+# a buffer half way along that way, outside the macros' placement blockages
 # (flow/route_midpoint.py). Both halves are kept from the round's repair, and set free again by
 # free_detours after it. Returns the number of buffers.
 set detour_buffer sky130_fd_sc_hd__buf_8
 set detour_min 200
 set detour_nets {}
 proc split_detours {reports def} {
-    global macro_halo detour_buffer detour_min flow_dir
+    global macro_halo gap_halo detour_buffer detour_min flow_dir
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set requests {}
@@ -438,13 +438,16 @@ proc split_detours {reports def} {
         puts "detours: no load over the slew limit"
         return 0
     }
+    # The keep-outs are the macros' placement blockages, macro_halo on the faces and gap_halo on
+    # the sides, so that a midpoint can fall in a gap's repeater rows.
     set keep_out {}
-    set halo [expr {round($macro_halo * $units)}]
+    set face_halo [expr {round($macro_halo * $units)}]
+    set side_halo [expr {round($gap_halo * $units)}]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
-            lappend keep_out --keep-out [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+            lappend keep_out --keep-out [expr {[$box xMin] - $side_halo}] [expr {[$box yMin] - $face_halo}] \
+                [expr {[$box xMax] + $side_halo}] [expr {[$box yMax] + $face_halo}]
         }
     }
     set answers [split [exec python3 $flow_dir/route_midpoint.py $def {*}$keep_out << [join $requests \n]] \n]
