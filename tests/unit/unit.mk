@@ -118,6 +118,30 @@ $(UNIT_BUILD)/ring/Vring_node_tb: $(RING_RTL) $(BENCH)/ring_node_tb.sv | check-v
 unit-ring: $(UNIT_BUILD)/ring/Vring_node_tb
 	$(call run,$<,$(UNIT_BUILD)/ring.log,^ring_node_tb PASS,$(RANDOM_START))
 
+# Mask generators and their reseed
+MASKGEN_RTL := $(addprefix $(RTL)/,maskgen.sv mask_slice.sv entropy.sv)
+MASKGEN_UNROLLS := 3 4 6
+MASKGEN_RUNS := $(addprefix unit-maskgen-,$(MASKGEN_UNROLLS))
+MASKGEN_FAULTS := lfsr_stuck no_step no_seed
+MASKGEN_FAULT_RUNS := $(addprefix unit-fault-,$(MASKGEN_FAULTS))
+fault_error_lfsr_stuck := nvm slice 6: mask
+fault_error_no_step := nvm slice [0-9]*: mask
+fault_error_no_seed := ram slice 6: mask
+.PHONY: unit-maskgen $(MASKGEN_RUNS) $(MASKGEN_FAULT_RUNS)
+
+$(UNIT_BUILD)/maskgen_u%/Vmaskgen_tb: $(MASKGEN_RTL) $(BENCH)/maskgen_tb.sv | check-verilator
+	$(call build,$(UNIT_BUILD)/maskgen_u$*.build.log,-GU=$* --top-module maskgen_tb $(MASKGEN_RTL) $(BENCH)/maskgen_tb.sv)
+
+$(MASKGEN_RUNS): unit-maskgen-%: $(UNIT_BUILD)/maskgen_u%/Vmaskgen_tb
+	$(call run,$<,$(UNIT_BUILD)/maskgen_u$*.log,^maskgen_tb PASSED,+seed=$(SEED))
+
+$(MASKGEN_FAULT_RUNS): unit-fault-%: $(UNIT_BUILD)/maskgen_u3/Vmaskgen_tb
+	$(call expect_failure,$<,$(UNIT_BUILD)/fault_$*.log,$(fault_error_$*),+seed=$(SEED) +fault=$*)
+
+unit-maskgen: $(MASKGEN_RUNS)
+unit-faults: $(MASKGEN_FAULT_RUNS)
+unit: unit-maskgen
+
 # Top level
 $(UNIT_BUILD)/top/Vtop_smoke_tb: $(TOP_RTL) $(BENCH)/top_smoke_tb.sv $(BENCH)/ram_pdk_models.vlt | check-pdk
 	$(call build,$(UNIT_BUILD)/top.build.log,$(MEMORY_FLAGS) -DFUNCTIONAL -DUNIT_DELAY= -GU=$(UNROLL) --top-module top_smoke_tb $(BENCH)/ram_pdk_models.vlt $(CELL_MODELS) $(SRAM_MODELS) $(TOP_RTL) $(BENCH)/top_smoke_tb.sv)
