@@ -199,9 +199,9 @@ The exhaustive first-order probing check of the masked S-box (``model/dom_check.
 Mask generators
 ~~~~~~~~~~~~~~~
 
-Each engine has 2U + 1 slices (``mask_slice``). A slice is a 127-bit LFSR with the primitive trinomial x^127 + x + 1, stepped 64 times a cycle, so every new bit costs one XOR. Slice s feeds half-layer stage s, and slice 2U feeds the entry refresh. Each slice is placed next to the stage it feeds, to keep the 64 mask wires short.
+Each engine has 2U + 1 slices (``mask_slice``). A slice is a 127-bit LFSR with the primitive trinomial x^127 + x + 1, stepped 64 times a cycle, so every new bit costs one XOR. Slice s feeds half-layer stage s, and slice 2U feeds the entry refresh. Each slice is placed next to the stage it feeds, to keep the 64 mask wires short. Slice s drives bits 64s + 63 to 64s of its engine's mask bus with its state bits 63:0. State bit i holds bit t + i of the sequence s(n + 127) = s(n + 1) ^ s(n), and every cycle advances t by 64, so successive cycles give successive 64-bit pieces of the sequence, the oldest bit in bit 0.
 
-After every release of ``rst_n`` all slices are reseeded from the entropy port before traffic starts. The slices of one engine form one shift chain, which takes 32-bit beats. One state bit of every slice is forced to 1 on load, so a slice never starts from zero. The RAM engine is reseeded first and then the NVM engine.
+After every release of ``rst_n`` all slices are reseeded from the entropy port before traffic starts. The slices of one engine form one shift chain, which takes 32-bit beats. A beat is shifted in at the edge after the one that takes it: it enters bits 31:0 of slice 0, and bits 126:95 of slice s move into bits 31:0 of slice s + 1. After the last beat, slice s holds bits 127s + 126 to 127s of the engine's beats joined with the first beat highest, and the top 7, 9 or 13 bits of the first beat are lost (U = 3, 4 or 6). Bit 126 of every slice is set to 1 as the last beat is shifted in, so a slice never starts from zero. An engine's slices step at every edge after its last beat, and the reseed is done one cycle after both engines have their seeds. The RAM engine is reseeded first and then the NVM engine.
 
 .. list-table::
    :header-rows: 1
