@@ -311,6 +311,7 @@ module linosa_mee_tb;
   Xfer    data_stage [2];
   bit     error_first [2] = '{1'b0, 1'b0};
   bit     ahb_pause [2] = '{1'b0, 1'b0};
+  bit     ahb_end_on_error [2] = '{1'b0, 1'b0};
   int     default_limit = 600;
   longint xfer_count [2] = '{0, 0};
   longint held_across_commit = 0;
@@ -431,6 +432,19 @@ module linosa_mee_tb;
     address_stage[window] = null;
     data_stage[window] = null;
     error_first[window] = 1'b0;
+  endfunction
+
+  // AHB-Lite lets the master cancel the rest of a burst in the first cycle of an ERROR
+  // response, so the beat on the address bus is taken back and IDLE follows
+  function automatic void end_burst(int window);
+    if (address_stage[window] != null && address_stage[window].trans == SEQ) begin
+      address_stage[window].aborted = 1'b1;
+      address_stage[window] = null;
+    end
+    while (ahb_queue[window].size() > 0 && ahb_queue[window][0].trans == SEQ) begin
+      Xfer x = ahb_queue[window].pop_front();
+      x.aborted = 1'b1;
+    end
   endfunction
 
   function automatic void ahb_idle(int window);
@@ -564,6 +578,7 @@ module linosa_mee_tb;
         if (response) begin
           if (error_first[window]) fail($sformatf("ERROR response held low past its first cycle: %s", describe(x)));
           error_first[window] = 1'b1;
+          if (ahb_end_on_error[window]) end_burst(window);
         end else if (error_first[window]) begin
           fail($sformatf("ERROR response not completed in its second cycle: %s", describe(x)));
         end
@@ -602,6 +617,7 @@ module linosa_mee_tb;
     longint    due;
     longint    requested;
     bit        stale;
+    bit        scripted;
   } nvm_response_t;
 
   nvm_response_t nvm_responses[$];
@@ -623,6 +639,18 @@ module linosa_mee_tb;
   longint    nvm_reads = 0;
   longint    nvm_writes = 0;
   int        nvm_peak_outstanding = 0;
+
+  // Scripted answers to the next read requests, in order. The answer cycle counts from the
+  // address phase of the anchor transfer as cycle 0, and an answer is never offered before the
+  // cycle after its request.
+  typedef struct {
+    int at;
+    bit error;
+  } nvm_answer_t;
+
+  nvm_answer_t nvm_script[$];
+  Xfer         nvm_script_anchor;
+  int          nvm_script_requests[$];
 
   // The controller does not see rst_n: it keeps its answers to earlier requests, which the
   // engine must take and drop while it starts up
@@ -648,7 +676,8 @@ module linosa_mee_tb;
     nvm_req_ready = chance(nvm_ready_percent);
     if (!nvm_response_held) begin
       if (nvm_responses.size() > 0 && nvm_responses[0].due <= edge_count &&
-          (chance(nvm_response_percent) || edge_count - nvm_responses[0].requested >= nvm_answer_limit / 2)) begin
+          (nvm_responses[0].scripted || chance(nvm_response_percent) ||
+           edge_count - nvm_responses[0].requested >= nvm_answer_limit / 2)) begin
         nvm_rsp_valid = 1'b1;
         nvm_rsp_rdata = nvm_responses[0].data;
         nvm_rsp_error = nvm_responses[0].error;
@@ -722,6 +751,7 @@ module linosa_mee_tb;
       response.requested = edge_count + 1;
       response.due = response.requested + random_range(nvm_latency_min, nvm_latency_max);
       response.stale = 1'b0;
+      response.scripted = 1'b0;
       if (nvm_req_write) begin
         nvm_write_request(nvm_req_addr, nvm_req_wdata, error);
         response.data = {$urandom, $urandom};
@@ -729,6 +759,15 @@ module linosa_mee_tb;
         nvm_reads++;
         error = nvm_read_error_armed && nvm_read_error_block == block;
         if (error) nvm_read_error_armed = 1'b0;
+        if (nvm_script.size() > 0) begin
+          nvm_answer_t answer = nvm_script.pop_front();
+          longint origin = nvm_script_anchor.taken_edge;
+          nvm_script_requests.push_back(int'(response.requested - origin));
+          response.due = origin + longint'(answer.at) - 1;
+          if (response.due < response.requested) response.due = response.requested;
+          response.scripted = 1'b1;
+          error |= answer.error;
+        end
         response.data = error ? {$urandom, $urandom} : stored_cipher(block);
       end
       response.error = error;
@@ -2076,6 +2115,78 @@ module linosa_mee_tb;
   // ------------------------------------------------------------------
   // NVM errors and back-pressure
 
+  // An NVM key load after the channel has gone quiet. Every beat must be taken within the
+  // bound, because nothing is left to drain.
+  task automatic key_load_when_idle(int limit = 100);
+    int waited = 0;
+    bit [7:0] status;
+    queue_key(NVM, {$urandom, $urandom}, {$urandom, $urandom}, 0);
+    while (key_beats.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        int beat = 8 - key_beats.size();
+        ring_read(REG_STATUS, status);
+        fail($sformatf("NVM key beat %0d not taken within %0d cycles, %0d NVM requests outstanding, STATUS 0x%02h",
+                       beat, limit, nvm_outstanding, status));
+      end
+    end
+    cycles(2);
+  endtask
+
+  // An INCR16 word read whose eight blocks are answered on a schedule, one of them with an
+  // error. The master ends the burst at the ERROR, and a key load of the channel follows after
+  // the given idle time.
+  task automatic scripted_read_error(bit [31:0] address, int answer_at [8], int error_block, int idle);
+    Xfer beats[$];
+    nvm_ready_percent = 100;
+    wait_nvm_quiet();
+    nvm_script.delete();
+    nvm_script_requests.delete();
+    for (int i = 0; i < 8; i++) nvm_script.push_back('{at: answer_at[i], error: i == error_block});
+    enqueue_burst(NVM, 1'b0, address, 3'd2, INCR16, 16, 0, beats);
+    nvm_script_anchor = beats[0];
+    beats[2 * error_block].expect_error = 1'b1;
+    ahb_end_on_error[NVM] = 1'b1;
+    wait_xfer(beats[2 * error_block]);
+    wait_window(NVM);
+    ahb_end_on_error[NVM] = 1'b0;
+    if (beats[2 * error_block + 1].done) fail("NVM burst went on after the master ended it at the ERROR");
+    wait_nvm_quiet();
+    if (nvm_script.size() > 0) begin
+      note($sformatf("%0d of 8 blocks requested", 8 - nvm_script.size()));
+      nvm_script.delete();
+    end
+    cycles(idle);
+    key_load_when_idle();
+  endtask
+
+  // The read error answered in the cycle that the first block leaves the cipher, then in each
+  // cycle from 35 to 56 in random order, so that it also meets the blocks behind the first
+  task automatic read_error_against_drain();
+    int answer_at [8] = '{10, 14, 18, 22, 26, 34, 35, 38};
+    int error_cycles[$];
+    string requested = "";
+    Xfer x;
+    scripted_read_error(32'h1D00_8400, answer_at, 6, 200);
+    foreach (nvm_script_requests[i]) requested = {requested, $sformatf(" %0d", nvm_script_requests[i])};
+    note($sformatf("scripted burst: requests taken at cycles%s", requested));
+    ring_expect(REG_STATUS, 8'h3f, 8'h07, "STATUS after the NVM key load");
+    for (int i = 0; i < 16; i++) read_word(NVM, 32'h1D00_8400 + 32'(4 * i), x);
+
+    for (int at = 35; at <= 56; at++) error_cycles.push_back(at);
+    error_cycles.shuffle();
+    foreach (error_cycles[round]) begin
+      answer_at[6] = error_cycles[round];
+      answer_at[7] = answer_at[6] + random_range(1, 4);
+      scripted_read_error(32'h1D00_8400 + 32'(64 * (round + 1)), answer_at, 6, 20);
+    end
+    ring_expect(REG_STATUS, 8'h3f, 8'h07, "STATUS after the swept read errors");
+    enqueue(new_xfer(NVM, 1'b1, 32'h1D00_8400, 3'd2, $urandom));
+    enqueue(new_xfer(NVM, 1'b1, 32'h1D00_8404, 3'd2, $urandom));
+    read_word(NVM, 32'h1D00_8404, x);
+  endtask
+
   task automatic run_nvm();
     Xfer x;
     int block;
@@ -2160,6 +2271,10 @@ module linosa_mee_tb;
     ring_expect(REG_CAUSE, 8'h0f, 8'h06, "CAUSE after NVM errors", 20);
     clear_causes(4'b0110);
     alarm_allowed = 4'b0000;
+
+    // Read error in the cycle that a decrypted block leaves the cipher
+    read_error_against_drain();
+    nvm_ready_percent = 80;
     random_traffic(NVM, 30, 48, 3, 1'b0);
     random_traffic(RAM, 10, 48, 3, 1'b0);
   endtask
