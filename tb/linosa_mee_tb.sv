@@ -2443,6 +2443,29 @@ module linosa_mee_tb;
     end
   endtask
 
+  // An undefined-length INCR read held in BUSY after its second beat, with a key load of its
+  // window early in the pause. The beats after the pause must be fetched again and decrypted
+  // with the new key, each within the bound.
+  task automatic busy_pause_across_commit(int window, bit [31:0] address, int pause = 200);
+    Xfer beats[$];
+    enqueue_burst(window, 1'b0, address, 3'd2, INCR, 16, 0, beats);
+    beats[2].hold = 1'b1;
+    for (int i = 2; i < 16; i++) beats[i].limit = 100;
+    wait_xfer(beats[1]);
+    queue_key(window, {$urandom, $urandom}, {$urandom, $urandom}, 0);
+    key_beats[$ - 7].gap = 1;
+    wait_keys();
+    // Read the edge count between the edge and the drive of the cycle, where it is settled
+    while (edge_count < beats[1].done_edge + pause - 1) begin
+      @(posedge clk);
+      #(drive_delay_ns / 2.0);
+    end
+    beats[2].hold = 1'b0;
+    wait_xfer(beats[15]);
+    if (key_event_edge[window][$] > beats[2].taken_edge)
+      fail($sformatf("key of the %s window committed after the BUSY pause", window == RAM ? "RAM" : "NVM"));
+  endtask
+
   task automatic run_protocol();
     start_up();
     wait_ready();
@@ -2467,6 +2490,13 @@ module linosa_mee_tb;
     nvm_latency_max = 12;
     commit_sweep(RAM);
     commit_sweep(NVM);
+
+    // Long BUSY pauses over a commit
+    wait_nvm_quiet();
+    nvm_latency_min = 0;
+    nvm_latency_max = 3;
+    busy_pause_across_commit(RAM, 32'h0000_0800);
+    busy_pause_across_commit(NVM, 32'h2900_0000);
   endtask
 
   // ------------------------------------------------------------------
