@@ -1456,13 +1456,29 @@ module linosa_mee_tb;
   // ------------------------------------------------------------------
   // Workload: sustained bursts on both windows
 
-  real block_cycles [2];
+  real read_block_cycles [2];
+  real write_block_cycles [2];
+
+  // The loop takes 2U blocks in every 24 cycles, but the gaps between them differ inside that
+  // turn. A span of whole turns is therefore counted where the stream allows it, so that the
+  // figure does not depend on where the span starts.
+  function automatic int whole_turns(int blocks);
+    return blocks / (2 * unroll) * (2 * unroll);
+  endfunction
+
+  // Cycles per block over whole block intervals, from the last beat of one block of a word
+  // burst to the last beat of a later one
+  function automatic real block_interval(Xfer first_beats[$], int first_block, Xfer last_beats[$],
+                                         int last_block, int blocks);
+    longint span = last_beats[2 * last_block + 1].done_edge - first_beats[2 * first_block + 1].done_edge;
+    return real'(span) / real'(blocks);
+  endfunction
 
   task automatic workload_window(int window);
     Xfer bursts [2][16][$];
     Xfer beats[$];
-    longint cycles_sum = 0;
-    int blocks_sum = 0;
+    real read_sum = 0.0;
+    int write_blocks = whole_turns(64);
     for (int phase = 0; phase < 2; phase++) begin
       for (int b = 0; b < 16; b++) begin
         enqueue_burst(window, phase == 0, window_address(window, 16 * b), 3'd2, INCR16, 16, 0, beats);
@@ -1471,15 +1487,13 @@ module linosa_mee_tb;
       end
     end
     wait_xfer(bursts[1][15][15]);
-    // Steady state over the middle bursts: writes run on without a break, while each read
-    // burst is counted from the first beat of its second block to its last beat
-    cycles_sum = bursts[0][11][15].done_edge - bursts[0][3][15].done_edge;
-    blocks_sum = 8 * 8;
-    for (int b = 4; b < 12; b++) begin
-      cycles_sum += bursts[1][b][15].done_edge - bursts[1][b][2].done_edge + 1;
-      blocks_sum += 7;
-    end
-    block_cycles[window] = real'(cycles_sum) / real'(blocks_sum);
+    // Bursts 4 to 11 of each phase. The writes run on without a break from the end of burst 3.
+    // A read burst starts with the latency of its first block, so each counts the six
+    // intervals from its second block to its eighth.
+    write_block_cycles[window] = block_interval(bursts[0][3], 7, bursts[0][(31 + write_blocks) / 8],
+                                                (31 + write_blocks) % 8, write_blocks);
+    for (int b = 4; b < 12; b++) read_sum += block_interval(bursts[1][b], 1, bursts[1][b], 7, 6);
+    read_block_cycles[window] = read_sum / 8.0;
   endtask
 
   task automatic run_workload();
@@ -1492,12 +1506,22 @@ module linosa_mee_tb;
       workload_window(NVM);
     join
     wait_nvm_quiet();
-    $display("FIGURE ram_block_cycles %.3f", block_cycles[RAM]);
-    $display("FIGURE nvm_block_cycles %.3f", block_cycles[NVM]);
-    for (int window = 0; window < 2; window++)
-      if (block_cycles[window] > 12.0 / real'(unroll))
-        fail($sformatf("%s window takes %.3f cycles per block, target 12/U = %.3f", window == RAM ? "RAM" : "NVM",
-                       block_cycles[window], 12.0 / real'(unroll)));
+    for (int window = 0; window < 2; window++) begin
+      string name = window == RAM ? "ram" : "nvm";
+      real slower = read_block_cycles[window] > write_block_cycles[window] ? read_block_cycles[window]
+                                                                           : write_block_cycles[window];
+      $display("FIGURE %s_read_block_cycles %.3f", name, read_block_cycles[window]);
+      $display("FIGURE %s_write_block_cycles %.3f", name, write_block_cycles[window]);
+      $display("FIGURE %s_block_cycles %.3f", name, slower);
+    end
+    for (int window = 0; window < 2; window++) begin
+      if (read_block_cycles[window] > 12.0 / real'(unroll))
+        fail($sformatf("%s window reads take %.3f cycles per block, target 12/U = %.3f", window == RAM ? "RAM" : "NVM",
+                       read_block_cycles[window], 12.0 / real'(unroll)));
+      if (write_block_cycles[window] > 12.0 / real'(unroll))
+        fail($sformatf("%s window writes take %.3f cycles per block, target 12/U = %.3f", window == RAM ? "RAM" : "NVM",
+                       write_block_cycles[window], 12.0 / real'(unroll)));
+    end
     note($sformatf("NVM peak outstanding requests %0d", nvm_peak_outstanding));
   endtask
 
