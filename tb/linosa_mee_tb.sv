@@ -92,7 +92,13 @@ module linosa_mee_tb;
 
   wire  [15:0] scan_out;
 
+  // Sign-off builds the design as it stands. TB_UNROLL is set only by the make target that
+  // measures the read rate at other unroll factors.
+`ifdef TB_UNROLL
+  linosa_mee #(.U(`TB_UNROLL)) dut (
+`else
   linosa_mee dut (
+`endif
     .clk               (clk),
     .rst_n             (rst_n),
     .clk_ring          (clk_ring),
@@ -2524,6 +2530,23 @@ module linosa_mee_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Read rate of one long burst, a run outside sign-off
+
+  task automatic run_read_rate();
+    Xfer beats[$];
+    real rate;
+    start_up();
+    wait_ready();
+    enqueue_burst(RAM, 1'b0, 32'h0000_0800, 3'd2, INCR, 256, 0, beats);
+    wait_xfer(beats[255]);
+    // From the fourth block on, past the latency of the first fetches
+    rate = block_interval(beats, 3, beats, 3 + whole_turns(124), whole_turns(124));
+    $display("FIGURE ram_burst_block_cycles %.3f", rate);
+    if (rate > 12.0 / real'(unroll))
+      fail($sformatf("RAM burst reads take %.3f cycles per block, target 12/U = %.3f", rate, 12.0 / real'(unroll)));
+  endtask
+
+  // ------------------------------------------------------------------
   // Cipher model against the reference vectors, at time 0
 
   block_t cipher_vectors [320];
@@ -2571,6 +2594,7 @@ module linosa_mee_tb;
       "ring": run_ring();
       "random": run_random();
       "protocol": run_protocol();
+      "read_rate": run_read_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_windows();

@@ -124,3 +124,18 @@ $(UNIT_BUILD)/top/Vtop_smoke_tb: $(TOP_RTL) $(BENCH)/top_smoke_tb.sv $(BENCH)/ra
 
 unit-top: $(UNIT_BUILD)/top/Vtop_smoke_tb
 	$(call run,$<,$(UNIT_BUILD)/top.log,^[0-9]+ passed. 0 failed$$,$(RANDOM_START))
+
+# Read rate of the top-level testbench at other unroll factors. The bench reads U from PARAM.
+TB_FILES := $(addprefix $(ROOT)/tb/,tb_pkg.sv qarma_pkg.sv sram_models.sv linosa_mee_tb.sv)
+RATE_UNROLLS := 4 6
+RATE_RUNS := $(addprefix unit-top-rate-,$(RATE_UNROLLS))
+.PHONY: unit-top-rate $(RATE_RUNS)
+
+$(UNIT_BUILD)/top_rate_u%/Vlinosa_mee_tb: $(TOP_RTL) $(TB_FILES) | check-pdk
+	$(call build,$(UNIT_BUILD)/top_rate_u$*.build.log,$(MEMORY_FLAGS) -DFUNCTIONAL -DUNIT_DELAY= -DTB_UNROLL=$* --top-module linosa_mee_tb $(CELL_MODELS) $(TOP_RTL) $(TB_FILES))
+
+# The bench reads its cipher vectors from the project root.
+$(RATE_RUNS): unit-top-rate-%: $(UNIT_BUILD)/top_rate_u%/Vlinosa_mee_tb
+	$(call run,cd $(ROOT) && $<,$(UNIT_BUILD)/top_rate_u$*.log,^BENCH PASS$$,+test=read_rate +period_ns=10)
+
+unit-top-rate: $(RATE_RUNS)
