@@ -160,7 +160,7 @@ U is the number of S-box layers that each engine unrolls (3 in this build). It c
    * - sustained writes, bursts of words on one window
      - one word per cycle, one block every 12/U cycles
    * - sustained burst reads, after the first block
-     - one word per cycle, one block every 12/U cycles, on the RAM window. On the NVM window, inside fixed-length bursts; in an undefined-length INCR burst the rate depends on the controller's latency
+     - one word per cycle, one block every 12/U cycles, on the RAM window. On the NVM window, inside fixed-length bursts; in an undefined-length INCR burst the rate depends on the controller's latency. At U = 6 a block can wait one cycle at the cipher's input, so an interval of a burst can take 3 cycles
    * - both windows at once
      - each window keeps its own rate
 
