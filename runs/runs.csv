@@ -183,3 +183,6 @@ signoff_south8,make signoff with --record (south revision),-0.453 (sign-off),-62
 ci20,detailed route (CI: five iterations),-0.052 (placed),,0.322 (placed),35045,,landing check of 62f95f5 in a fresh clone with an empty HOME: 30 of 30 steps in 30 min beside signoff_south8; routed subset linosa_mee-base-capped open on its listed slack
 release-1.1,release,,,,,,the commit titled "Release 1.1": design flow and configurations of 62f95f5; base: signoff_base9 SIGNOFF PASS (layout base8 of 93ab260); revision: signoff_south8 SIGNOFF FAIL on the stale electrical row with slack open (layout south8 of 93ab260); signoff run --release not run; not signed off as a whole
 ci21,detailed route (CI: five iterations),-0.052 (placed),,0.322 (placed),35045,,landing check of 2d02a2b (release 1.1 named) in a fresh clone with an empty HOME: 30 of 30 steps in 27 min
+base9,last limit rounds (base; stopped),-1.260 (sign-off extraction; round 1),-14.8,0.151,,0,make VARIANT=base gds views with the RTL of d32256c (flow of f1081c4): the first round's detour split found no midpoint outside keep-outs of macro_halo on every side for a key-port net in the gap beside u_bank1_hi and stopped the stage
+base10,final and views (base),+0.027 (sign-off extraction; round 2),0.0,0.153,17422,0,RTL of d32256c with the flow of 57f58ff (detour keep-outs as the macros' blockages): round 1 -1.260 with 10 limit pins then +0.027 with none; placed -0.086 ns and band 0.621 / strip 0.516; routed band 0.651 and strip 0.552; utilization 0.485; 15.5 min at 8 threads from the placed stages on
+signoff_base10,make signoff with --record (base),+0.025 (sign-off),0.0,0.153 (sign-off),,0,SIGNOFF_JOBS=6 SIGNOFF_OPTIONS=--record make signoff at 1379d0e on layout base10: SIGNOFF PASS; power 252.8 mW; block rates 12.0 and 12.0 (4.000 cycles a block read and write on both windows); mutants 26 of 30 and 19 of 20 in control; own checks 15 of 16 (the floorplan check fails on the band at 0.651); edge-fed IR 1.18% and 1.15%
