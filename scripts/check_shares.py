@@ -2,12 +2,24 @@
 """Share separation on a gate-level netlist.
 
 Every register whose name carries a share tag (_s0, _s1, share0, share1) is one
-share of a variable; the variable is the name with the tag and the cipher's
-inner/cross split removed, and the bit index kept.  For each register we walk
-its D and enable cones back to registers and input ports and fail if one cone
-reaches both shares of one variable.  The two hold registers of the unmasking
-module are where the shares meet by design: what leaves them is ciphertext, so
-they count as public sources.
+share of a variable. The variable is the name with the tag and the cipher's
+inner/cross split removed, and the bit index kept.
+
+We walk back from the D, DE and SCD pins of every register and from every
+output port bit to registers and input ports, and a cone that reaches both
+shares of one variable fails. The two hold registers of the unmasking module
+are where the shares meet by design. What leaves them is ciphertext, so they
+count as public sources.
+
+The read data ports (ahb_ram_hrdata, ahb_nvm_hrdata) are endpoints with
+labels of their own, like the write data ports as sources: bits 31:0 carry
+share 0 and bits 63:32 share 1, and bits i and i+32 are one variable. The
+netlist does not say which register variable an output bit carries, so we
+match it with all of them. A share-0 bit is taken as share 0 of every
+variable in its cone, so its cone fails if it reaches both shares of one
+variable or share 1 of any variable, and the same holds for share 1. The bus
+master keeps the two halves of hrdata in separate domains, and a wrong share
+on one half would be joined there.
 """
 
 import argparse
@@ -17,12 +29,15 @@ import re
 import subprocess
 import sys
 import tempfile
+from collections import defaultdict
 
 SHARE_TAG = re.compile(r"(_s([01])\b|_s([01])(?=[\[.$])|share([01]))")
 SEQUENTIAL = re.compile(r"sky130_fd_sc_hd__(s?e?df|dl[rx]|sdl)")
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__(s?dlclkp)")
 UNMASK = re.compile(r"(^|\.)u_unmask\.hold_s[01]")
-PORT_SHARES = {"ahb_ram_hwdata": 32, "ahb_nvm_hwdata": 32}
+DATA_PINS = ("D", "DE", "SCD")
+INPUT_SHARES = {"ahb_ram_hwdata": 32, "ahb_nvm_hwdata": 32}
+OUTPUT_SHARES = {"ahb_ram_hrdata": 32, "ahb_nvm_hrdata": 32}
 
 
 def to_json(netlist, liberty, work):
@@ -58,55 +73,61 @@ def classify_register(name):
     return variable, share
 
 
-def classify_port(name, index):
-    if name in PORT_SHARES:
-        width = PORT_SHARES[name]
+def classify_port(name, index, table):
+    if name in table:
+        width = table[name]
         return (f"{name}[{index % width}]", index // width)
     return None
 
 
-def check(design):
-    modules = design["modules"]
-    tops = [m for m in modules.values() if m.get("attributes", {}).get("top")]
-    module = tops[0] if tops else max(modules.values(), key=lambda m: len(m.get("cells", {})))
+class Netlist:
+    def __init__(self, design):
+        modules = design["modules"]
+        tops = [m for m in modules.values() if m.get("attributes", {}).get("top")]
+        module = tops[0] if tops else max(modules.values(), key=lambda m: len(m.get("cells", {})))
 
-    driver = {}
-    source = {}
-    registers = []
-    for cell_name, cell in module["cells"].items():
-        kind = cell["type"]
-        connections = cell["connections"]
-        directions = cell.get("port_directions", {})
-        if not directions:
-            # Taps, fill and decap have supply pins only, which the netlist leaves out
-            if not connections:
+        self.driver = {}
+        self.source = {}
+        self.registers = []
+        for cell_name, cell in module["cells"].items():
+            kind = cell["type"]
+            connections = cell["connections"]
+            directions = cell.get("port_directions", {})
+            if not directions:
+                # Taps, fill and decap have supply pins only, which the netlist leaves out
+                if not connections:
+                    continue
+                sys.exit(f"no pin directions for {kind}: the Liberty file does not cover it")
+            if SEQUENTIAL.match(kind) and not CLOCK_GATE.match(kind):
+                name = clean(cell_name)
+                label = classify_register(name)
+                for pin, bits in connections.items():
+                    if directions.get(pin) == "output":
+                        for bit in bits:
+                            self.source[bit] = label
+                self.registers.append((name, cell, label))
                 continue
-            sys.exit(f"no pin directions for {kind}: the Liberty file does not cover it")
-        if SEQUENTIAL.match(kind) and not CLOCK_GATE.match(kind):
-            label = classify_register(clean(cell_name))
+            inputs = [bit for pin, bits in connections.items() if directions.get(pin) == "input" for bit in bits]
             for pin, bits in connections.items():
                 if directions.get(pin) == "output":
                     for bit in bits:
-                        source[bit] = label
-            registers.append((clean(cell_name), cell))
-            continue
-        inputs = [bit for pin, bits in connections.items() if directions.get(pin) == "input" for bit in bits]
-        for pin, bits in connections.items():
-            if directions.get(pin) == "output":
-                for bit in bits:
-                    driver[bit] = inputs
+                        self.driver[bit] = inputs
 
-    for port_name, port in module["ports"].items():
-        if port["direction"] != "input":
-            continue
-        for index, bit in enumerate(port["bits"]):
-            source[bit] = classify_port(port_name, index)
+        self.outputs = []
+        for port_name, port in module["ports"].items():
+            for index, bit in enumerate(port["bits"]):
+                name = f"{port_name}[{index}]"
+                if port["direction"] == "input":
+                    self.source[bit] = classify_port(port_name, index, INPUT_SHARES)
+                elif port["direction"] == "output":
+                    self.outputs.append((name, bit, classify_port(port_name, index, OUTPUT_SHARES)))
 
-    cache = {}
+        self.cache = {}
 
-    def cone(bit):
-        if bit in cache:
-            return cache[bit]
+    def cone(self, bit):
+        """Register outputs and input ports behind one net."""
+        if bit in self.cache:
+            return self.cache[bit]
         found = set()
         stack = [bit]
         seen = set()
@@ -115,32 +136,50 @@ def check(design):
             if isinstance(node, str) or node in seen:
                 continue
             seen.add(node)
-            if node in source:
-                if source[node]:
-                    found.add(source[node])
+            if node in self.source:
+                found.add(node)
                 continue
-            stack.extend(driver.get(node, []))
-        cache[bit] = found
+            stack.extend(self.driver.get(node, []))
+        self.cache[bit] = found
         return found
 
-    checked = 0
+    def register_cone(self, cell):
+        found = set()
+        for pin in DATA_PINS:
+            for bit in cell["connections"].get(pin, []):
+                found |= self.cone(bit)
+        return found
+
+    def labels(self, sources):
+        return {self.source[bit] for bit in sources if self.source[bit]}
+
+
+def joined_variables(labels):
+    shares = defaultdict(set)
+    for variable, share in labels:
+        shares[variable].add(share)
+    return sorted(v for v, s in shares.items() if len(s) == 2)
+
+
+def check(netlist):
+    registers = 0
     violations = []
-    data_pins = ("D", "DE", "SCD")
-    for name, cell in registers:
+    for name, cell, _ in netlist.registers:
         if UNMASK.search(name):
             continue
-        labels = set()
-        for pin in data_pins:
-            for bit in cell["connections"].get(pin, []):
-                labels |= cone(bit)
-        checked += 1
-        shares = {}
-        for variable, share in labels:
-            shares.setdefault(variable, set()).add(share)
-        joined = sorted(v for v, s in shares.items() if len(s) == 2)
+        registers += 1
+        joined = joined_variables(netlist.labels(netlist.register_cone(cell)))
         if joined:
             violations.append((name, joined))
-    return checked, violations
+
+    for name, bit, label in netlist.outputs:
+        labels = netlist.labels(netlist.cone(bit))
+        joined = joined_variables(labels)
+        if label:
+            joined += sorted(f"{variable} share {share}" for variable, share in labels if share != label[1])
+        if joined:
+            violations.append((name, joined))
+    return registers, len(netlist.outputs), violations
 
 
 def main():
@@ -156,17 +195,21 @@ def main():
 
     with tempfile.TemporaryDirectory() as work:
         design = to_json(arguments.netlist, arguments.liberty, work)
-    checked, violations = check(design)
+    netlist = Netlist(design)
+    registers, outputs, violations = check(netlist)
 
-    lines = [f"registers checked {checked}", f"violations {len(violations)}"]
+    lines = []
     for name, joined in violations[:50]:
         lines.append(f"JOINED {name}: {', '.join(joined[:4])}")
+    lines += [f"registers checked {registers}", f"output bits checked {outputs}",
+              f"violations {len(violations)}"]
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
     if arguments.report:
         with open(arguments.report, "w") as handle:
             handle.write(text)
-    if checked == 0:
+
+    if registers == 0:
         sys.exit("no register was checked")
     sys.exit(1 if violations else 0)
 

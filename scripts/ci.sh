@@ -57,6 +57,16 @@ report_background() {
     done
 }
 
+# A planted fault of the share check passes only on the violation it was planted for, so that
+# a crash or an unreadable netlist does not count as a catch.
+share_fault() {
+    local output status
+    output=$(python3 scripts/check_shares.py "$1")
+    status=$?
+    printf '%s\n' "$output"
+    [ "$status" -eq 1 ] && grep -qF -- "$2" <<< "$output"
+}
+
 # model and unit benches
 step model python3 -m pytest -q tests/test_model.py tests/test_admission.py tests/test_check_stage.py
 step unit make -f tests/unit/unit.mk unit
@@ -113,8 +123,10 @@ step check_floorplan scripts/pending_gate.py check_floorplan -- \
 step check_floorplan_bad make check-floorplan-bad
 step check_shares scripts/pending_gate.py check_shares -- \
     python3 scripts/check_shares.py build/linosa_mee-base/1_synth.v
-step check_shares_bad bash -c '! python3 scripts/check_shares.py tests/cases/share_join_bad.v'
-step check_shares_delay_bad bash -c '! python3 scripts/check_shares.py tests/cases/share_join_delay_bad.v'
+step check_shares_bad share_fault tests/cases/share_join_bad.v 'JOINED y_s0[0]: x#[0]'
+step check_shares_delay_bad share_fault tests/cases/share_join_delay_bad.v 'JOINED y_s0[0]: x#[0]'
+step check_shares_output_bad share_fault tests/cases/share_output_bad.v 'JOINED y[0]: x#[0]'
+step check_shares_hrdata_bad share_fault tests/cases/share_hrdata_cross_bad.v 'JOINED ahb_ram_hrdata[0]: y#[0] share 1'
 step reset_four_state make -f tests/xprop/xprop.mk xprop
 step reset_four_state_bad make -f tests/xprop/xprop.mk xprop-fault
 
