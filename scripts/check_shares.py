@@ -1,9 +1,14 @@
 #!/usr/bin/env python3
 """Share separation on a gate-level netlist.
 
-Every register whose name carries a share tag (_s0, _s1, share0, share1) is one
-share of a variable. The variable is the name with the tag and the cipher's
-inner/cross split removed, and the bit index kept.
+Every register that holds one share of a variable gets a label (variable,
+share). Most carry a share tag in their name (_s0, _s1, share0, share1), and
+the variable is then the name with the tag and the cipher's inner/cross split
+removed, bit index kept. The bus ports' operation queue (op_t queue [2] in
+ahb_port) is a packed struct whose flops are named by bit alone, so we label
+it from the struct's layout: bit b of share0 and bit b of share1 in one entry
+are the two shares of one variable. A queue whose width differs from that
+layout fails the check, because its labels would be wrong.
 
 We walk back from the D, DE and SCD pins of every register and from every
 output port bit to registers and input ports, and a cone that reaches both
@@ -39,6 +44,63 @@ DATA_PINS = ("D", "DE", "SCD")
 INPUT_SHARES = {"ahb_ram_hwdata": 32, "ahb_nvm_hwdata": 32}
 OUTPUT_SHARES = {"ahb_ram_hrdata": 32, "ahb_nvm_hrdata": 32}
 
+# Operation queues, by instance and window address bits
+QUEUE = re.compile(r"^(u_(?:ram|nvm)_port)\.queue\[(\d+)\]\[(\d+)\]$")
+QUEUE_WINDOW_BITS = {"u_ram_port": 14, "u_nvm_port": 32}
+QUEUE_ENTRIES = 2
+
+
+def queue_fields(window_bits, units):
+    """Fields of op_t, most significant first."""
+    slots = 8 if units == 3 else 16
+    return [("write", 1), ("block", window_bits - 3), ("mask", 8),
+            ("share0", 64), ("share1", 64), ("slot", (slots - 1).bit_length())]
+
+
+class QueueLayout:
+    def __init__(self, units):
+        self.fields = {}
+        self.width = {}
+        for port, window_bits in QUEUE_WINDOW_BITS.items():
+            low = 0
+            self.fields[port] = []
+            for field, width in reversed(queue_fields(window_bits, units)):
+                self.fields[port].append((field, low, width))
+                low += width
+            self.width[port] = low
+        self.highest = defaultdict(lambda: -1)
+
+    def field(self, port, bit):
+        for field, low, width in self.fields[port]:
+            if low <= bit < low + width:
+                return field, bit - low
+        return None, None
+
+    def label(self, name):
+        """Share label of a queue flop, and whether the name is a queue flop."""
+        match = QUEUE.match(name)
+        if not match:
+            return None, False
+        port, entry, bit = match.group(1), int(match.group(2)), int(match.group(3))
+        self.highest[(port, entry)] = max(self.highest[(port, entry)], bit)
+        field, index = self.field(port, bit)
+        if field in ("share0", "share1"):
+            return (f"{port}.queue[{entry}].share#[{index}]", int(field[-1])), True
+        return None, True
+
+    def errors(self, registers):
+        found = []
+        for (port, entry), highest in sorted(self.highest.items()):
+            if highest + 1 != self.width[port]:
+                found.append(f"{port}.queue[{entry}] is {highest + 1} bits wide, the layout has {self.width[port]}")
+        for port in QUEUE_WINDOW_BITS:
+            entries = sorted(entry for key, entry in self.highest if key == port)
+            if entries and entries != list(range(QUEUE_ENTRIES)):
+                found.append(f"{port} has queue entries {entries}, the queue has {QUEUE_ENTRIES}")
+            if not entries and any(name.startswith(port + ".") for name in registers):
+                found.append(f"{port} has registers but no flop named {port}.queue[E][B]")
+        return found
+
 
 def to_json(netlist, liberty, work):
     out = os.path.join(work, "netlist.json")
@@ -61,9 +123,12 @@ def clean(name):
     return name.replace("\\", "")
 
 
-def classify_register(name):
+def classify_register(name, queue):
     if UNMASK.search(name):
         return None
+    label, in_queue = queue.label(name)
+    if in_queue:
+        return label
     match = SHARE_TAG.search(name)
     if not match:
         return None
@@ -81,11 +146,12 @@ def classify_port(name, index, table):
 
 
 class Netlist:
-    def __init__(self, design):
+    def __init__(self, design, units):
         modules = design["modules"]
         tops = [m for m in modules.values() if m.get("attributes", {}).get("top")]
         module = tops[0] if tops else max(modules.values(), key=lambda m: len(m.get("cells", {})))
 
+        self.queue = QueueLayout(units)
         self.driver = {}
         self.source = {}
         self.registers = []
@@ -100,7 +166,7 @@ class Netlist:
                 sys.exit(f"no pin directions for {kind}: the Liberty file does not cover it")
             if SEQUENTIAL.match(kind) and not CLOCK_GATE.match(kind):
                 name = clean(cell_name)
-                label = classify_register(name)
+                label = classify_register(name, self.queue)
                 for pin, bits in connections.items():
                     if directions.get(pin) == "output":
                         for bit in bits:
@@ -122,6 +188,7 @@ class Netlist:
                 elif port["direction"] == "output":
                     self.outputs.append((name, bit, classify_port(port_name, index, OUTPUT_SHARES)))
 
+        self.errors = self.queue.errors([name for name, _, _ in self.registers])
         self.cache = {}
 
     def cone(self, bit):
@@ -190,19 +257,20 @@ def main():
         f"{kit}/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib",
         f"{kit}/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib",
         f"{kit}/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib"])
+    parser.add_argument("--units", type=int, default=3, help="cipher layers U, which sets the queue's slot field")
     parser.add_argument("--report")
     arguments = parser.parse_args()
 
     with tempfile.TemporaryDirectory() as work:
         design = to_json(arguments.netlist, arguments.liberty, work)
-    netlist = Netlist(design)
+    netlist = Netlist(design, arguments.units)
     registers, outputs, violations = check(netlist)
 
-    lines = []
+    lines = [f"QUEUE {error}" for error in netlist.errors]
     for name, joined in violations[:50]:
         lines.append(f"JOINED {name}: {', '.join(joined[:4])}")
     lines += [f"registers checked {registers}", f"output bits checked {outputs}",
-              f"violations {len(violations)}"]
+              f"violations {len(violations)}, queue errors {len(netlist.errors)}"]
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
     if arguments.report:
@@ -211,7 +279,7 @@ def main():
 
     if registers == 0:
         sys.exit("no register was checked")
-    sys.exit(1 if violations else 0)
+    sys.exit(1 if violations or netlist.errors else 0)
 
 
 if __name__ == "__main__":

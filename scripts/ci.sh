@@ -127,6 +127,10 @@ step check_shares_bad share_fault tests/cases/share_join_bad.v 'JOINED y_s0[0]: 
 step check_shares_delay_bad share_fault tests/cases/share_join_delay_bad.v 'JOINED y_s0[0]: x#[0]'
 step check_shares_output_bad share_fault tests/cases/share_output_bad.v 'JOINED y[0]: x#[0]'
 step check_shares_hrdata_bad share_fault tests/cases/share_hrdata_cross_bad.v 'JOINED ahb_ram_hrdata[0]: y#[0] share 1'
+step check_shares_queue_bad share_fault tests/cases/share_queue_bad.v \
+    'JOINED u_sched.u_nvm.entry_share0[0][0]: u_nvm_port.queue[0].share#[0]'
+step check_shares_queue_width_bad share_fault tests/cases/share_queue_width_bad.v \
+    'QUEUE u_ram_port.queue[0] is 152 bits wide, the layout has 151'
 step reset_four_state make -f tests/xprop/xprop.mk xprop
 step reset_four_state_bad make -f tests/xprop/xprop.mk xprop-fault
 
