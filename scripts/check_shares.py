@@ -154,6 +154,7 @@ class Netlist:
         self.queue = QueueLayout(units)
         self.driver = {}
         self.source = {}
+        self.owner = {}
         self.registers = []
         for cell_name, cell in module["cells"].items():
             kind = cell["type"]
@@ -171,6 +172,7 @@ class Netlist:
                     if directions.get(pin) == "output":
                         for bit in bits:
                             self.source[bit] = label
+                            self.owner[bit] = name
                 self.registers.append((name, cell, label))
                 continue
             inputs = [bit for pin, bits in connections.items() if directions.get(pin) == "input" for bit in bits]
@@ -185,6 +187,7 @@ class Netlist:
                 name = f"{port_name}[{index}]"
                 if port["direction"] == "input":
                     self.source[bit] = classify_port(port_name, index, INPUT_SHARES)
+                    self.owner[bit] = name
                 elif port["direction"] == "output":
                     self.outputs.append((name, bit, classify_port(port_name, index, OUTPUT_SHARES)))
 
@@ -210,9 +213,9 @@ class Netlist:
         self.cache[bit] = found
         return found
 
-    def register_cone(self, cell):
+    def register_cone(self, cell, pins=DATA_PINS):
         found = set()
-        for pin in DATA_PINS:
+        for pin in pins:
             for bit in cell["connections"].get(pin, []):
                 found |= self.cone(bit)
         return found
@@ -249,6 +252,50 @@ def check(netlist):
     return registers, len(netlist.outputs), violations
 
 
+def unlabelled(netlist):
+    """Unlabelled registers that take share data.
+
+    A register counts if its D or DE cone reaches a labelled register, a write
+    data port or another register that counts. The scan data pin is left out,
+    because in test mode a chain passes every register's data along.
+    """
+    cones = {}
+    for name, cell, label in netlist.registers:
+        if label is None and not UNMASK.search(name):
+            cones[name] = {netlist.owner[bit] for bit in netlist.register_cone(cell, ("D", "DE"))}
+    labelled = {netlist.owner[bit]: label for bit, label in netlist.source.items() if label}
+    direct = {name for name, sources in cones.items() if sources & labelled.keys()}
+    reached = set(direct)
+    changed = True
+    while changed:
+        changed = False
+        for name, sources in cones.items():
+            if name not in reached and sources & reached:
+                reached.add(name)
+                changed = True
+
+    rows = []
+    for name in sorted(reached):
+        shares = sorted({labelled[source][1] for source in cones[name] if source in labelled})
+        rows.append((name, "direct" if name in direct else "through unlabelled", shares))
+    return rows
+
+
+def write_unlabelled(netlist, path):
+    groups = defaultdict(list)
+    for name, how, shares in unlabelled(netlist):
+        key = re.sub(r"\[\d+\]", "[*]", name)
+        match = QUEUE.match(name)
+        if match:
+            key += f" {netlist.queue.field(match.group(1), int(match.group(3)))[0]}"
+        groups[(key, how, tuple(shares))].append(name)
+    with open(path, "w") as handle:
+        handle.write(f"{sum(len(members) for members in groups.values())} unlabelled registers take share data\n")
+        for (key, how, shares), members in sorted(groups.items()):
+            domains = ",".join(str(share) for share in shares) or "-"
+            handle.write(f"{len(members):6d}  {key}  {how}  shares {domains}\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -259,6 +306,7 @@ def main():
         f"{kit}/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib"])
     parser.add_argument("--units", type=int, default=3, help="cipher layers U, which sets the queue's slot field")
     parser.add_argument("--report")
+    parser.add_argument("--unlabelled", metavar="FILE", help="list unlabelled registers that take share data")
     arguments = parser.parse_args()
 
     with tempfile.TemporaryDirectory() as work:
@@ -276,6 +324,8 @@ def main():
     if arguments.report:
         with open(arguments.report, "w") as handle:
             handle.write(text)
+    if arguments.unlabelled:
+        write_unlabelled(netlist, arguments.unlabelled)
 
     if registers == 0:
         sys.exit("no register was checked")
