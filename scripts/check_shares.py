@@ -8,7 +8,8 @@ removed, bit index kept. The bus ports' operation queue (op_t queue [2] in
 ahb_port) is a packed struct whose flops are named by bit alone, so we label
 it from the struct's layout: bit b of share0 and bit b of share1 in one entry
 are the two shares of one variable. A queue whose width differs from that
-layout fails the check, because its labels would be wrong.
+layout fails the check, because its labels would be wrong. The scheduler's
+merge_base0 and merge_base1 hold the two shares of the block being merged.
 
 We walk back from the D, DE and SCD pins of every register and from every
 output port bit to registers and input ports, and a cone that reaches both
@@ -37,6 +38,7 @@ import tempfile
 from collections import defaultdict
 
 SHARE_TAG = re.compile(r"(_s([01])\b|_s([01])(?=[\[.$])|share([01]))")
+MERGE_BASE = re.compile(r"(?<=\.merge_base)([01])(?=\[|$)")
 SEQUENTIAL = re.compile(r"sky130_fd_sc_hd__(s?e?df|dl[rx]|sdl)")
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__(s?dlclkp)")
 UNMASK = re.compile(r"(^|\.)u_unmask\.hold_s[01]")
@@ -129,6 +131,9 @@ def classify_register(name, queue):
     label, in_queue = queue.label(name)
     if in_queue:
         return label
+    match = MERGE_BASE.search(name)
+    if match:
+        return MERGE_BASE.sub("#", name, count=1), int(match.group(1))
     match = SHARE_TAG.search(name)
     if not match:
         return None
