@@ -85,11 +85,46 @@ dict for {domain flops} $domains {
 # A register that holds one share of a masked variable is labelled with the variable and the
 # share, as the share-separation check names them. A chain must not feed such a register's
 # share into the scan data pin of a register whose data cone holds the other share.
+# The bus ports' operation queue is a packed struct whose flops are named by bit alone. From bit 0
+# it holds the slot, share 1 and share 0 of the write data, the mask, the block and the write
+# flag, so the slot's width follows from the widest entry and the window's address bits.
+set queue_width [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(u_(?:ram|nvm)_port)\.queue\[\d+\]\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> port bit]} {
+        if {![dict exists $queue_width $port] || $bit + 1 > [dict get $queue_width $port]} {
+            dict set queue_width $port [expr {$bit + 1}]
+        }
+    }
+}
+set queue_slot_bits [dict create]
+foreach {port window_bits} {u_ram_port 14 u_nvm_port 32} {
+    if {![dict exists $queue_width $port]} {
+        error "no operation queue flops of $port"
+    }
+    set slot_bits [expr {[dict get $queue_width $port] - 1 - ($window_bits - 3) - 8 - 128}]
+    if {$slot_bits < 3 || $slot_bits > 4} {
+        error "$port: an operation queue entry of [dict get $queue_width $port] bits leaves $slot_bits slot bits"
+    }
+    dict set queue_slot_bits $port $slot_bits
+}
+
 proc share_label {name} {
+    global queue_slot_bits
     set name [string map {\\ ""} $name]
     regsub {\$_[A-Z0-9_]+_$} $name "" name
     if {[regexp {(^|\.)u_unmask\.hold_s[01]} $name]} {
         return ""
+    }
+    if {[regexp {^(u_(?:ram|nvm)_port)\.queue\[(\d+)\]\[(\d+)\]$} $name -> port entry bit]} {
+        set offset [expr {$bit - [dict get $queue_slot_bits $port]}]
+        if {$offset < 0 || $offset >= 128} {
+            return ""
+        }
+        return [list "$port.queue\[$entry\].share#\[[expr {$offset % 64}]\]" [expr {1 - $offset / 64}]]
+    }
+    if {[regexp -indices {\.merge_base([01])(?=\[|$)} $name -> share_index]} {
+        set share [string index $name [lindex $share_index 0]]
+        return [list [string replace $name [lindex $share_index 0] [lindex $share_index 0] "#"] $share]
     }
     if {[regexp -indices {_s[01](?=[\[.$]|$)|share[01]} $name whole]} {
         set share [string index $name [lindex $whole 1]]
