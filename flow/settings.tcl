@@ -121,6 +121,9 @@ set south_check_channel_halo 3.0
 set south_lower_row_offset 10
 set south_north_margin 10
 set south_bank3_spacing 20
-# The revision's strip under the notch routed at 0.690 with 74% open (run south_10), so it opens
-# 74 x 0.65 / 0.690, about 70%.
-set south_strip_max_density 70
+# The revision's strip under the notch routed at 0.690 with 74% open (run south_10), and 70%
+# was set from that. The netlist of the mended RTL left the strip at 0.522 and the band at 0.649
+# when placed with 70%, and its detailed route ended with 1,425 violations at the band's corner
+# by the notch (run south9). With 80% the placed band is 0.639 and the strip 0.561, and the trial
+# global route overflows 64,889 tracks against 75,095 (scratch runs at four threads).
+set south_strip_max_density 80
