@@ -119,6 +119,23 @@ to share 0 of the last layer's half-2 registers in the final pass, together with
 layer 12. A block in its final pass never recirculates, so the value reaches only the outputs,
 and ``out_share0`` is one XOR away from the registers.
 
+Registers outside the engines
+-----------------------------
+
+The bus ports and the scheduler hold write data in shares before it reaches an engine. Most of
+their registers carry the tag as well (``pending_share0``, ``entry_share1``, ``slot_share0``).
+Two kinds do not. The operation queue of a bus port is an array of a packed struct, and the
+netlist names its flops by bit (``u_nvm_port.queue[0][67]``). From bit 0 an entry holds the slot
+(3 bits at U = 3, 4 at U = 4 and 6), share 1 and share 0 of the write data (64 bits each), the
+mask, the block and the write flag, so at U = 3 bit 67 is share 0 of data bit 0 and bit 3 is share
+1 of it. The scheduler's ``merge_base0`` and ``merge_base1`` hold the two shares of the block that
+a partial write merges into. The share-separation check and scan stitching label both kinds by
+these rules, and the check fails when a queue entry is not as wide as the layout gives.
+
+The read data ports are endpoints of the check: bits 31:0 of ``ahb_ram_hrdata`` and
+``ahb_nvm_hrdata`` carry share 0 and bits 63:32 share 1, and the cone of a share-0 bit must not
+reach share 1 of any variable.
+
 Where the shares meet
 ---------------------
 
