@@ -186,3 +186,7 @@ ci21,detailed route (CI: five iterations),-0.052 (placed),,0.322 (placed),35045,
 base9,last limit rounds (base; stopped),-1.260 (sign-off extraction; round 1),-14.8,0.151,,0,make VARIANT=base gds views with the RTL of d32256c (flow of f1081c4): the first round's detour split found no midpoint outside keep-outs of macro_halo on every side for a key-port net in the gap beside u_bank1_hi and stopped the stage
 base10,final and views (base),+0.027 (sign-off extraction; round 2),0.0,0.153,17422,0,RTL of d32256c with the flow of 57f58ff (detour keep-outs as the macros' blockages): round 1 -1.260 with 10 limit pins then +0.027 with none; placed -0.086 ns and band 0.621 / strip 0.516; routed band 0.651 and strip 0.552; utilization 0.485; 15.5 min at 8 threads from the placed stages on
 signoff_base10,make signoff with --record (base),+0.025 (sign-off),0.0,0.153 (sign-off),,0,SIGNOFF_JOBS=6 SIGNOFF_OPTIONS=--record make signoff at 1379d0e on layout base10: SIGNOFF PASS; power 252.8 mW; block rates 12.0 and 12.0 (4.000 cycles a block read and write on both windows); mutants 26 of 30 and 19 of 20 in control; own checks 15 of 16 (the floorplan check fails on the band at 0.651); edge-fed IR 1.18% and 1.15%
+south9,last limit rounds (south revision; views refused),-1.993 (sign-off extraction; round 4),-18.8,0.143,75095 (scratch),2489,make VARIANT=south gds views at 57f58ff on base10's routed netlist: placed band 0.649 and strip 0.522 with 70% of the strip open; detailed route 1425 violations at the band's corner by the notch; rounds -2.560 -2.276 -1.993 -1.993; views stage RCX-0577 (1284 faults); its sign-off stopped
+base11,final and views (base),+0.012 (sign-off extraction; round 2),0.0,0.144,17223,0,RTL of d32256c with the flow of a533fe5 (scan stitching labels the queue's and merge bases' shares): rounds -1.115 (5 limit pins) then +0.012; placed -0.089 ns and band 0.621 / strip 0.516; routed band 0.651 and strip 0.551; utilization 0.485; share check clean on the final netlist
+signoff_base11,make signoff with --record (base),+0.016 (sign-off),0.0,0.144 (sign-off),,0,SIGNOFF_JOBS=6 SIGNOFF_OPTIONS=--record make signoff at fe70edd on layout base11: SIGNOFF PASS; power 252.0 mW; block rates 12.0 and 12.0; mutants 26 of 30 and 19 of 20 in control; own checks 15 of 16 (the floorplan check fails on the band at 0.651); share check 15217 registers and 263 output bits with no violation; edge-fed IR 1.18% and 1.14%; scan flush 16 chains in 191 s
+south10,final and views (south revision),+0.010 (sign-off extraction; round 1),0.0,0.115,25134,0,make VARIANT=south gds views at 62ffb92 (80% of the strip open) on base11's routed netlist: placed band 0.638 and strip 0.565; detailed route 0 violations in 192 s; routed band 0.667 and strip 0.607; utilization 0.536; views check pass
