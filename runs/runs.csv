@@ -190,3 +190,5 @@ south9,last limit rounds (south revision; views refused),-1.993 (sign-off extrac
 base11,final and views (base),+0.012 (sign-off extraction; round 2),0.0,0.144,17223,0,RTL of d32256c with the flow of a533fe5 (scan stitching labels the queue's and merge bases' shares): rounds -1.115 (5 limit pins) then +0.012; placed -0.089 ns and band 0.621 / strip 0.516; routed band 0.651 and strip 0.551; utilization 0.485; share check clean on the final netlist
 signoff_base11,make signoff with --record (base),+0.016 (sign-off),0.0,0.144 (sign-off),,0,SIGNOFF_JOBS=6 SIGNOFF_OPTIONS=--record make signoff at fe70edd on layout base11: SIGNOFF PASS; power 252.0 mW; block rates 12.0 and 12.0; mutants 26 of 30 and 19 of 20 in control; own checks 15 of 16 (the floorplan check fails on the band at 0.651); share check 15217 registers and 263 output bits with no violation; edge-fed IR 1.18% and 1.14%; scan flush 16 chains in 191 s
 south10,final and views (south revision),+0.010 (sign-off extraction; round 1),0.0,0.115,25134,0,make VARIANT=south gds views at 62ffb92 (80% of the strip open) on base11's routed netlist: placed band 0.638 and strip 0.565; detailed route 0 violations in 192 s; routed band 0.667 and strip 0.607; utilization 0.536; views check pass
+ci22,detailed route (CI: five iterations),-0.089 (placed),,0.397 (placed),17422,,landing check of fe70edd in a fresh clone with an empty HOME: 35 of 35 steps in 34 min beside the base's whole sign-off (signoff_base11); routed subset linosa_mee-base-capped open on its listed slack (-0.231 ns on 24 endpoints); seven planted faults of the share check caught
+signoff_south10,make signoff with --record (south revision),+0.014 (sign-off),0.0,0.105 (sign-off),,0,SIGNOFF_JOBS=8 SIGNOFF_OPTIONS=--record make VARIANT=south signoff at 4b2286d on layout south10 (its slack row removed first): SIGNOFF PASS; frozen logic held to base11; power 254.2 mW; own checks 20 of 21 (the floorplan check fails on the band at 0.667); pins 563 of 563 and 167 of 167 supply shapes; equivalence with base11 and the RTL; share check clean; edge-fed IR 1.17% and 1.17%; scan flush 16 chains in 207 s
