@@ -90,7 +90,7 @@ The plan was reviewed against the requirements before design work started. Each 
    * - S6
      - A fresh reading of the revision's macro plan found its strip under the notch routed at 0.690 against 0.65, with band and strip together at 0.646, so the cells were split badly between the two rather than short of room. Of the 0.137 mm2 given back, about 0.106 mm2 went to the band and 0.031 mm2 to the strip.
      - serious
-     - Global placement of the revision opens 70% of the strip instead of 74% (74 x 0.65 / 0.690), as the base's strip rule did (run record "Notch pins, sign-off's extraction and the bus ports' outputs").
+     - Global placement of the revision opened 70% of the strip instead of 74% (74 x 0.65 / 0.690), as the base's strip rule did (run record "Notch pins, sign-off's extraction and the bus ports' outputs"). The mended RTL's netlist fills the strip less, and with 70% the band's corner by the notch did not route, so the revision now opens 80%: its routed strip is at 0.607 and its band at 0.667 (south10, run record "Both revisions laid out again with the mended RTL").
      - Floorplan check on the revision's routed layout
    * - S7
      - The same reading found the revision's met5 supply straps 2.56 um off the base's, since their offset counted from the raised core edge, and two VGND straps fewer; a top built for one revision would miss the other's straps.
