@@ -192,3 +192,4 @@ signoff_base11,make signoff with --record (base),+0.016 (sign-off),0.0,0.144 (si
 south10,final and views (south revision),+0.010 (sign-off extraction; round 1),0.0,0.115,25134,0,make VARIANT=south gds views at 62ffb92 (80% of the strip open) on base11's routed netlist: placed band 0.638 and strip 0.565; detailed route 0 violations in 192 s; routed band 0.667 and strip 0.607; utilization 0.536; views check pass
 ci22,detailed route (CI: five iterations),-0.089 (placed),,0.397 (placed),17422,,landing check of fe70edd in a fresh clone with an empty HOME: 35 of 35 steps in 34 min beside the base's whole sign-off (signoff_base11); routed subset linosa_mee-base-capped open on its listed slack (-0.231 ns on 24 endpoints); seven planted faults of the share check caught
 signoff_south10,make signoff with --record (south revision),+0.014 (sign-off),0.0,0.105 (sign-off),,0,SIGNOFF_JOBS=8 SIGNOFF_OPTIONS=--record make VARIANT=south signoff at 4b2286d on layout south10 (its slack row removed first): SIGNOFF PASS; frozen logic held to base11; power 254.2 mW; own checks 20 of 21 (the floorplan check fails on the band at 0.667); pins 563 of 563 and 167 of 167 supply shapes; equivalence with base11 and the RTL; share check clean; edge-fed IR 1.17% and 1.17%; scan flush 16 chains in 207 s
+ci23,detailed route (CI: five iterations),-0.089 (placed),,0.397 (placed),17223,,landing check of b4d0151 (both revisions signed off) in a fresh clone with an empty HOME: 35 of 35 steps in 33 min; routed subset linosa_mee-base-capped open on its listed slack (-0.231 ns on 24 endpoints); trial global route 17223 tracks against 17422 in ci22 with the same flow
