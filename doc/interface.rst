@@ -160,11 +160,11 @@ U is the number of S-box layers that each engine unrolls (3 in this build). It c
    * - sustained writes, bursts of words on one window
      - one word per cycle, one block every 12/U cycles
    * - sustained burst reads, after the first block
-     - one word per cycle, one block every 12/U cycles, on the RAM window. On the NVM window, inside fixed-length bursts; in an undefined-length INCR burst the rate depends on the controller's latency. At U = 6 a block can wait one cycle at the cipher's input, so an interval of a burst can take 3 cycles
+     - one word per cycle, one block every 12/U cycles, on the RAM window. On the NVM window, inside fixed-length bursts; in an undefined-length INCR burst the rate depends on the controller's latency. A block can wait one cycle at the cipher's input, so one interval of a burst can take 12/U + 1 cycles.
    * - both windows at once
      - each window keeps its own rate
 
-A read of a block that has a write still pending (posted and not yet in memory) is answered from the pending write's data and also meets the 28-cycle bound, for a whole-block write and for a partial write.
+A read of a block that has a write still pending (posted and not yet in memory) is answered from the pending write's data and also meets the 28-cycle bound, for a whole-block write and for a partial write. On the NVM window a partial write first reads its block, and a read behind it is answered within 28 cycles of that read's response where that comes later.
 
 Ordering on one window
 ----------------------
@@ -298,9 +298,9 @@ Requests that meet on one resource
    * - case
      - outcome
    * - store then load of one block, whole-block store
-     - the load returns the stored data within 28 cycles (on the NVM window while the store is still pending)
+     - the load returns the stored data as a read of a pending write (Timing figures)
    * - store then load of one block, partial store
-     - the load returns the merged data within 28 cycles (on the NVM window while the store is still pending)
+     - the load returns the merged data as a read of a pending write (Timing figures)
    * - partial write against a later read of the same block
      - the read returns the merged data
    * - two partial writes to one block
