@@ -26,6 +26,18 @@ variable in its cone, so its cone fails if it reaches both shares of one
 variable or share 1 of any variable, and the same holds for share 1. The bus
 master keeps the two halves of hrdata in separate domains, and a wrong share
 on one half would be joined there.
+
+Names alone pair the two shares of a variable only inside one register group,
+while a word's shares pass through several groups (the port's pending
+register, the queue, the scheduler entry, the merge base, the cipher's input),
+so share 0 of a bit can sit in one group while share 1 of the same bit sits in
+another. Every labelled register and port carries its share domain, so the
+check also holds each cone to one domain: a cone that reaches share 0 of any
+variable and share 1 of any variable fails as a join of domains. Only the
+cipher's cross-domain registers (h1_cross_s0/1, h2_cross_s0/1) take one share
+of each domain by design (the product of share 0 of one bit and share 1 of
+another, masked with a fresh bit); for them the domain rule is left out and
+the rule of one variable holds.
 """
 
 import argparse
@@ -42,6 +54,7 @@ MERGE_BASE = re.compile(r"(?<=\.merge_base)([01])(?=\[|$)")
 SEQUENTIAL = re.compile(r"sky130_fd_sc_hd__(s?e?df|dl[rx]|sdl)")
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__(s?dlclkp)")
 UNMASK = re.compile(r"(^|\.)u_unmask\.hold_s[01]")
+CROSS_DOMAIN = re.compile(r"(^|\.)h[12]_cross_s[01](\[|$)")
 DATA_PINS = ("D", "DE", "SCD")
 INPUT_SHARES = {"ahb_ram_hwdata": 32, "ahb_nvm_hwdata": 32}
 OUTPUT_SHARES = {"ahb_ram_hrdata": 32, "ahb_nvm_hrdata": 32}
@@ -236,6 +249,20 @@ def joined_variables(labels):
     return sorted(v for v, s in shares.items() if len(s) == 2)
 
 
+def joined_domains(labels):
+    """Both share domains in one cone: the first variable of each domain, by name."""
+    domains = defaultdict(set)
+    for variable, share in labels:
+        domains[share].add(variable)
+    if len(domains) < 2:
+        return []
+    found = []
+    for share in (0, 1):
+        more = len(domains[share]) - 1
+        found.append(f"{min(domains[share])} share {share}" + (f" and {more} more" if more else ""))
+    return found
+
+
 def check(netlist):
     registers = 0
     violations = []
@@ -243,7 +270,10 @@ def check(netlist):
         if UNMASK.search(name):
             continue
         registers += 1
-        joined = joined_variables(netlist.labels(netlist.register_cone(cell)))
+        labels = netlist.labels(netlist.register_cone(cell))
+        joined = joined_variables(labels)
+        if not joined and not CROSS_DOMAIN.search(name):
+            joined = joined_domains(labels)
         if joined:
             violations.append((name, joined))
 
@@ -252,6 +282,8 @@ def check(netlist):
         joined = joined_variables(labels)
         if label:
             joined += sorted(f"{variable} share {share}" for variable, share in labels if share != label[1])
+        elif not joined:
+            joined = joined_domains(labels)
         if joined:
             violations.append((name, joined))
     return registers, len(netlist.outputs), violations

@@ -133,6 +133,10 @@ step check_shares_queue_width_bad share_fault tests/cases/share_queue_width_bad.
     'QUEUE u_ram_port.queue[0] is 152 bits wide, the layout has 151'
 step check_shares_merge_base_bad share_fault tests/cases/share_merge_base_bad.v \
     'JOINED u_sched.u_ram.entry_share0[2][5]: u_sched.u_ram.merge_base#[5]'
+step check_shares_domain_queue_bad share_fault tests/cases/share_domain_queue_bad.v \
+    'JOINED u_sched.u_nvm.entry_share0[0][0]: u_nvm_port.pending_#[0] share 0, u_nvm_port.queue[0].share#[0] share 1'
+step check_shares_domain_merge_bad share_fault tests/cases/share_domain_merge_bad.v \
+    'JOINED u_sched.u_nvm.entry_share0[1][5]: u_sched.u_nvm.merge_base#[5] share 0, u_sched.u_nvm.entry_#[1][5] share 1'
 step reset_four_state make -f tests/xprop/xprop.mk xprop
 step reset_four_state_bad make -f tests/xprop/xprop.mk xprop-fault
 
