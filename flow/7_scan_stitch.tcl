@@ -84,7 +84,7 @@ dict for {domain flops} $domains {
 # Share labels
 # A register that holds one share of a masked variable is labelled with the variable and the
 # share, as the share-separation check names them. A chain must not feed such a register's
-# share into the scan data pin of a register whose data cone holds the other share.
+# share into the scan data pin of a register that holds or takes the other share domain.
 # The bus ports' operation queue is a packed struct whose flops are named by bit alone. From bit 0
 # it holds the slot, share 1 and share 0 of the write data, the mask, the block and the write
 # flag, so the slot's width follows from the widest entry and the window's address bits.
@@ -185,15 +185,118 @@ proc data_labels {flop} {
     return [lsort -unique $labels]
 }
 
-# Whether the scan data of prev into next would join two shares
-proc joins {prev next} {
+# Share domains of a flop: the share of its own label and the shares in its data cone. The
+# cipher's cross-domain registers (h1_cross_s0/1, h2_cross_s0/1) take one share of each domain
+# by design; for them only the rule of one variable holds.
+proc is_cross {flop} {
+    return [regexp {(^|\.)h[12]_cross_s[01](\[|$)} [string map {\\ ""} [$flop getName]]]
+}
+
+proc domains_of {flop} {
     global flop_label flop_cone
+    set shares {}
+    if {$flop_label($flop) ne ""} {
+        lappend shares [lindex $flop_label($flop) 1]
+    }
+    foreach label $flop_cone($flop) {
+        lappend shares [lindex $label 1]
+    }
+    return [lsort -unique $shares]
+}
+
+# Whether the scan data of prev into next would join two shares: share s of a variable into a
+# register that holds or takes share 1-s of any variable (of the same variable, for a
+# cross-domain register).
+proc joins {prev next} {
+    global flop_label flop_cone flop_domains flop_cross
     set label $flop_label($prev)
     if {$label eq ""} {
         return 0
     }
-    set other [list [lindex $label 0] [expr {1 - [lindex $label 1]}]]
-    return [expr {[lsearch -exact $flop_cone($next) $other] >= 0}]
+    set other [expr {1 - [lindex $label 1]}]
+    if {$flop_cross($next)} {
+        return [expr {[lsearch -exact $flop_cone($next) [list [lindex $label 0] $other]] >= 0}]
+    }
+    return [expr {[lsearch -exact $flop_domains($next) $other] >= 0}]
+}
+
+# Class of a flop for ordering: 0 or 1 for a flop of one share domain, n for a flop of none.
+proc domain_class {flop} {
+    global flop_label flop_domains flop_cross
+    if {$flop_cross($flop)} {
+        return [lindex $flop_label($flop) 1]
+    }
+    switch -- [llength $flop_domains($flop)] {
+        0 { return n }
+        1 { return [lindex $flop_domains($flop) 0] }
+    }
+    error "[$flop getName] holds or takes both shares in its data cone"
+}
+
+# Orders one window of flops after the chain so far (result): it starts with the domain that the
+# chain ends on, then one flop of neither, then the other domain and the rest of neither, each
+# part in loop order. Returns the ordered window, or nothing if it needs a flop of neither and
+# has none.
+proc order_window {result window} {
+    set parts [dict create 0 {} 1 {} n {}]
+    foreach flop $window {
+        dict lappend parts [domain_class $flop] $flop
+    }
+    set ends_on_neither [expr {[llength $result] == 0 || [domain_class [lindex $result end]] eq "n"}]
+    if {$ends_on_neither} {
+        set last [expr {[llength [dict get $parts 0]] ? 0 : 1}]
+    } else {
+        set last [domain_class [lindex $result end]]
+    }
+    set same [dict get $parts $last]
+    set other [dict get $parts [expr {1 - $last}]]
+    set neither [dict get $parts n]
+    if {[llength $other] && ([llength $same] || !$ends_on_neither)} {
+        if {![llength $neither]} {
+            return {}
+        }
+        return [concat $same [list [lindex $neither 0]] $other [lrange $neither 1 end]]
+    }
+    return [concat $same $other $neither]
+}
+
+# Orders a chain so that the two share domains meet only through a flop of neither. The chain's
+# loop order is cut into windows of consecutive flops, each ordered as above. A window that
+# needs a flop of neither and has none takes in the next one; the last such window takes in the
+# ones before it.
+proc separate_domains {chain {size 24}} {
+    set result {}
+    set starts {}
+    set windows {}
+    set window {}
+    set count [llength $chain]
+    for {set index 0} {$index < $count} {incr index} {
+        lappend window [lindex $chain $index]
+        if {[llength $window] < $size && $index < $count - 1} {
+            continue
+        }
+        while 1 {
+            set ordered [order_window $result $window]
+            if {[llength $ordered] || $index < $count - 1} {
+                break
+            }
+            if {![llength $windows]} {
+                error "chain: its flops need a flop of neither share domain and have none"
+            }
+            set result [lrange $result 0 [expr {[lindex $starts end] - 1}]]
+            set window [concat [lindex $windows end] $window]
+            set starts [lrange $starts 0 end-1]
+            set windows [lrange $windows 0 end-1]
+        }
+        if {![llength $ordered]} {
+            continue
+        }
+        lappend starts [llength $result]
+        lappend windows $window
+        lappend result {*}$ordered
+        set window {}
+    }
+    return $result
 }
 
 # Moves registers within a chain so that no neighbour joins two shares
@@ -224,6 +327,14 @@ proc separate_shares {chain} {
         }
     }
     return $chain
+}
+
+proc count_joins {chain} {
+    set joined 0
+    for {set i 1} {$i < [llength $chain]} {incr i} {
+        incr joined [joins [lindex $chain [expr {$i - 1}]] [lindex $chain $i]]
+    }
+    return $joined
 }
 
 # The south-edge revision places the base's routed logic again and keeps its chains, in the
@@ -274,19 +385,24 @@ if {$variant eq "south"} {
         if {[$inst findITerm SCD] ne "NULL"} {
             set flop_label($inst) [share_label [$inst getName]]
             set flop_cone($inst) [data_labels $inst]
+            set flop_cross($inst) [is_cross $inst]
+            set flop_domains($inst) [domains_of $inst]
         }
     }
     set separated {}
     set joined 0
+    set left 0
     foreach chain $chains {
-        set count [llength $chain]
-        for {set i 1} {$i < $count} {incr i} {
-            incr joined [joins [lindex $chain [expr {$i - 1}]] [lindex $chain $i]]
-        }
-        lappend separated [safe_end [separate_shares $chain]]
+        incr joined [count_joins $chain]
+        set chain [safe_end [separate_shares [separate_domains $chain]]]
+        incr left [count_joins $chain]
+        lappend separated $chain
     }
     set chains $separated
-    puts "scan chains: $joined neighbours that joined two shares, moved apart"
+    puts "scan chains: $joined neighbours that joined two shares or share domains, moved apart"
+    if {$left} {
+        error "scan chains: $left neighbours still join two shares or share domains"
+    }
 }
 
 # Drops a net that drives nothing any more, with the cells that only fed it.
