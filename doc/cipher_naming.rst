@@ -132,6 +132,14 @@ mask, the block and the write flag, so at U = 3 bit 67 is share 0 of data bit 0 
 a partial write merges into. The share-separation check and scan stitching label both kinds by
 these rules, and the check fails when a queue entry is not as wide as the layout gives.
 
+Every labelled register and port carries its share domain. One data bit's two shares can sit in
+two groups at once (share 0 in the pending register while share 1 is in the queue, or a merge base
+and a scheduler entry), where names do not pair them, so the check also holds every cone to one
+domain: a cone that reaches share 0 of any variable and share 1 of any variable fails, except at
+the cipher's cross-domain registers (``h1_cross_s0/1``, ``h2_cross_s0/1``), which hold the
+product of share 0 of one bit and share 1 of another and keep the rule of one variable. Scan
+stitching holds its chains to the same rule.
+
 The read data ports are endpoints of the check: bits 31:0 of ``ahb_ram_hrdata`` and
 ``ahb_nvm_hrdata`` carry share 0 and bits 63:32 share 1, and the cone of a share-0 bit must not
 reach share 1 of any variable.

@@ -192,7 +192,7 @@ Every block is refreshed as it enters: the state shares (s0, s1) become (s0 ^ R,
 
 Keys and tweak are added linearly. A key share is added to the state share of the same index, and a public value (tweak, round constant, alpha) is added to share 0 only.
 
-The shares meet in one place, the module ``unmask`` at the encryption output. Two share registers are loaded from the whitened output shares only when a finished encryption leaves, and the ciphertext is the XOR of those two registers alone. The output of a decryption stays in shares. In the routed netlist no combinational cone may join both shares of one variable anywhere else, and the share-separation check shows this.
+The shares meet in one place, the module ``unmask`` at the encryption output. Two share registers are loaded from the whitened output shares only when a finished encryption leaves, and the ciphertext is the XOR of those two registers alone. The output of a decryption stays in shares. In the routed netlist no combinational cone may join both shares of one variable anywhere else. A word's two shares pass through several register groups on their way to the engine, so share 0 of a bit can sit in one group while share 1 sits in another; outside the cipher's cross-domain registers, which take share 0 of one bit and share 1 of another by design, no cone may therefore reach both share domains at all. The share-separation check shows both.
 
 The exhaustive first-order probing check of the masked S-box (``model/dom_check.py``) confirms the scheme. It probes every register input of both halves with glitches, the half 1 of the next layer fed through M, and a case of two products that share a variable. The same check reports the textbook variant as leaking.
 
@@ -338,7 +338,7 @@ After ``rst_n`` rises the ports capture address phases at once, but every data p
 Test modes
 ~~~~~~~~~~
 
-The block has full scan with 16 chains: 15 in the ``clk`` domain and one in the ``clk_ring`` domain, balanced, stitched in placement order, none ending on the first stage of a synchronizer. The scan ports are declared in the RTL with ``scan_out`` tied low, and scan insertion connects them. In shift mode ``scan_mode`` and ``scan_en`` are high and both clocks run at 40 ns. ``scan_mode`` also deselects the SRAM macros, so a shift cannot corrupt them (the sweep after the next reset clears them anyway).
+The block has full scan with 16 chains: 15 in the ``clk`` domain and one in the ``clk_ring`` domain, balanced, stitched in placement order, none ending on the first stage of a synchronizer. A chain passes from one share domain to the other only through a register that holds neither, so no scan data pin joins the two domains. The scan ports are declared in the RTL with ``scan_out`` tied low, and scan insertion connects them. In shift mode ``scan_mode`` and ``scan_en`` are high and both clocks run at 40 ns. ``scan_mode`` also deselects the SRAM macros, so a shift cannot corrupt them (the sweep after the next reset clears them anyway).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -692,7 +692,7 @@ The top-level testbench is self-checking and written from this specification, th
 
 The project's own checks cover what sign-off does not measure:
 
-* share separation on the routed netlist of both revisions (no cone joins both shares of a variable outside ``unmask``)
+* share separation on the routed netlist of both revisions (no cone joins both shares of a variable outside ``unmask``, and none but the cipher's cross-domain registers reaches both share domains)
 * a scan shift simulation through every chain
 * a short four-state simulation in which no control output is unknown after reset
 * the floorplan check (utilization, region densities, keep-outs, pin sides, macro orientation, chains, routing layers)
