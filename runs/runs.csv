@@ -193,3 +193,5 @@ south10,final and views (south revision),+0.010 (sign-off extraction; round 1),0
 ci22,detailed route (CI: five iterations),-0.089 (placed),,0.397 (placed),17422,,landing check of fe70edd in a fresh clone with an empty HOME: 35 of 35 steps in 34 min beside the base's whole sign-off (signoff_base11); routed subset linosa_mee-base-capped open on its listed slack (-0.231 ns on 24 endpoints); seven planted faults of the share check caught
 signoff_south10,make signoff with --record (south revision),+0.014 (sign-off),0.0,0.105 (sign-off),,0,SIGNOFF_JOBS=8 SIGNOFF_OPTIONS=--record make VARIANT=south signoff at 4b2286d on layout south10 (its slack row removed first): SIGNOFF PASS; frozen logic held to base11; power 254.2 mW; own checks 20 of 21 (the floorplan check fails on the band at 0.667); pins 563 of 563 and 167 of 167 supply shapes; equivalence with base11 and the RTL; share check clean; edge-fed IR 1.17% and 1.17%; scan flush 16 chains in 207 s
 ci23,detailed route (CI: five iterations),-0.089 (placed),,0.397 (placed),17223,,landing check of b4d0151 (both revisions signed off) in a fresh clone with an empty HOME: 35 of 35 steps in 33 min; routed subset linosa_mee-base-capped open on its listed slack (-0.231 ns on 24 endpoints); trial global route 17223 tracks against 17422 in ci22 with the same flow
+base12,final and views (base),+0.027 (sign-off extraction; round 2),0.0,0.157,,0,RTL of d32256c with the flow of 6d4bb86 (scan chains kept to one share domain; 2135 neighbours moved at stitching): first ECO from -0.092 ns and 16 limit pins; rounds -0.055 then +0.027 with no limit pin; routed band 0.649 and strip 0.555; utilization 0.485; detailed route 0 violations; share check (domain rule) clean on the final netlist: 15217 registers and 263 output bits
+signoff_base12,make signoff with --record (base),+0.028 (sign-off),0.0,0.157 (sign-off),,0,SIGNOFF_JOBS=6 SIGNOFF_OPTIONS=--record make signoff at 48ff9a6 on layout base12: SIGNOFF PASS; power 252.6 mW; block rates 12.0 and 12.0; mutants 26 of 30 and 19 of 20 in control; own checks 16 of 16 (floorplan check passes: band 0.649 and strip 0.555); share check 15217 registers and 263 output bits with no violation; edge-fed IR 1.18% and 1.14%; scan flush 16 chains in 159 s
