@@ -88,7 +88,12 @@ if {[info exists ::env(VARIANT)] && $::env(VARIANT) eq "south"} {
 set notch_strip [create_blockage -region [list $notch_x $upper_top $core_x1 $notch_y] -max_density $strip_max_density]
 
 pad_engines
-global_placement -timing_driven -density $place_density
+# The revision draws its placement with its own seed (flow/settings.tcl).
+set seed_option {}
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) eq "south"} {
+    set seed_option [list -random_seed $south_place_seed]
+}
+global_placement -timing_driven {*}$seed_option -density $place_density
 
 foreach blockage [concat $mouths [list $notch_strip]] {
     odb::dbBlockage_destroy $blockage

@@ -127,3 +127,11 @@ set south_bank3_spacing 20
 # by the notch (run south9). With 80% the placed band is 0.639 and the strip 0.561, and the trial
 # global route overflows 64,889 tracks against 75,095 (scratch runs at four threads).
 set south_strip_max_density 80
+# Seed of the revision's global placement. Beside the notch its logic band is about 5% and its
+# strip under the notch 9% lower than the base's, and whether a placement routes there is a draw:
+# the router's routability check on the detailed placement of the base12 netlist read 174,298,
+# 448,225 and 39,007 first-pass violations for seeds 1, 2 and 3, and judged only seed 3
+# routable. Seed 1's detailed route (run south11) stalled at 1,505 violations by the notch's inner
+# corner. The changes tried against that corner are in the run record "Scan chains kept to one
+# share domain".
+set south_place_seed 3
