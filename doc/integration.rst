@@ -1029,8 +1029,9 @@ The models are of func mode only. Shift-mode timing at the top takes the flat vi
 Scan and test controls
 ----------------------
 
-16 chains, stitched in placement order and balanced, no lockup latches (``scan_chains.rpt`` of
-pass_10):
+16 chains, stitched in placement order and balanced, no lockup latches; a chain passes from one
+share domain to the other only through a register that holds neither (chain lengths from the
+floorplan check of run signoff_base12):
 
 - chains 0 to 14 on ``clk``, 1,028 or 1,029 flops each, ``scan_in[i]`` to ``scan_out[i]``;
 - chain 15 on ``clk_ring``, 49 flops.
