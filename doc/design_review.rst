@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started. Each row is a fault shown with a concrete case. Rows R1 to R10 come from that review, S1 to S5 from a second reading of the plan, S6 and S7 from a fresh reading of the south-edge revision's own macro plan, S8 from a fresh reading of a trial amendment to it, P1 to P3 from the protocol models and the first bench runs, L1 to L15 from the layout trials and the full passes, and V1 to V6 and C1 to C4 from fresh readings of the plan's revision after release 1.0 (floorplan, power grid and clock tree). Bench runs are those of the top-level testbench.
+The plan was reviewed against the requirements before design work started. Each row is a fault shown with a concrete case. Rows R1 to R10 come from that review, S1 to S5 from a second reading of the plan, S6 and S7 from a fresh reading of the south-edge revision's own macro plan, S8 from a fresh reading of a trial amendment to it, P1 to P3 from the protocol models and the first bench runs, L1 to L16 from the layout trials and the full passes, and V1 to V6 and C1 to C4 from fresh readings of the plan's revision after release 1.0 (floorplan, power grid and clock tree). Bench runs are those of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +192,11 @@ The plan was reviewed against the requirements before design work started. Each 
      - major
      - The revision places the base's routed netlist without its taps, diodes and buffers, keeps the base's chains and repairs only by sizing and buffering. Frozen logic then passes (run r19).
      - Sign-off frozen logic, equivalence with the base
+   * - L16
+     - Chains that kept apart only the two shares of one variable still joined the two share domains: in the routed netlists of base11 and south10, 2,039 registers took share 0 of one variable through their scan data input and share 1 of another in their own data, or the reverse. A word's shares pass through several register groups, so such a cone can hold both shares of one data bit under two names.
+     - major
+     - The share check holds every cone to one share domain, the cipher's cross-domain registers excepted, and the stitcher orders each chain in windows of 24 flops so that the domains meet only through a register of neither (2,135 neighbours moved on base12's placement). The routed base12 and south12 pass.
+     - Share separation on the placed and the routed netlist with two planted cross-group faults (CI), and in ``make signoff`` of both revisions
    * - V1
      - The outline misses the specification's utilization, and a shorter outline alone cannot reach it: the base stands at 48.5% against 52% and the revision at 52.6 to 53.2% against 57%. Sized to 52% at the present width, the revision's band would hold its cells at about 0.76.
      - serious

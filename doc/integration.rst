@@ -6,13 +6,13 @@ the power grid and how to join it, the clocks, resets and port budgets, the test
 top must give the ports, and which hand-off view serves which step, with what was run to make
 each view and what was not checked.
 
-Status. The base layout is that of run base11 (RTL of commit d32256c, flow of a533fe5), and it is
-signed off: its whole sign-off signoff_base11 (fe70edd) says SIGNOFF PASS, with setup met at the
-slow corner by +0.016 ns and hold by +0.144 ns. Its hand-off views are built and checked by that
-run's ``make signoff``. The south-edge revision is the layout of run south10 (flow of 62ffb92,
-built on base11) and is described where it differs. It is signed off as well: its whole sign-off
-signoff_south10 (4b2286d) says SIGNOFF PASS, with setup met by +0.014 ns and hold by +0.105 ns. The
-outline, the pins and the grid described here are those of both layouts.
+Status. The base layout is that of run base12 (RTL of commit d32256c, flow of 6d4bb86), and it is
+signed off: its whole sign-off signoff_base12 (48ff9a6) says SIGNOFF PASS, with setup met at the
+slow corner by +0.028 ns and hold by +0.157 ns. Its hand-off views are built and checked by that
+run's ``make signoff``. The south-edge revision is the layout of run south12 (flow of 47db648,
+built on base12) and is described where it differs. It is signed off as well: its whole sign-off
+signoff_south12 (1945571) says SIGNOFF PASS, with setup met by +0.032 ns and hold by +0.096 ns.
+The outline, the pins and the grid described here are those of both layouts.
 
 Figures name the run that gave them. ``make views`` and its view check ran again on pass_11 and
 on south_12 (commit bad0ef1) and passed, and again in the runs of release 1.0, signoff_12 (base,
@@ -753,8 +753,8 @@ figure left out, and ``make signoff`` runs both. After a layout change:
    make VARIANT=base IR_SIGNOFF=build/signoff/ir-base ir-edge
 
 The table gives the figures of this grid, each with the commit that built its layout. The first
-rows are those of the signed-off base (base11, whose make signoff ran ``make ir-edge`` on the
-activity of its own sign-off run) and of the revision's south10. The trials came first: ir_base_1
+rows are those of the signed-off base (base12, whose make signoff ran ``make ir-edge`` on the
+activity of its own sign-off run) and of the revision's south12. The trials came first: ir_base_1
 was the release's base
 routed again with this grid, and the revision's trial is the release's layout with its grid built
 again by ``flow/4_pdn.tcl`` of c09857b and fed with sign-off's instance power at the typical
@@ -770,30 +770,30 @@ corner, which is higher than the slow corner's (the same kind of trial on the re
      - VPWR
      - VGND
      - run
-   * - base, base11 (a533fe5)
+   * - base, base12 (6d4bb86)
      - the pins, every met5 strap along its length (sign-off's own)
-     - typical, 1.80 V, 252.0 mW
+     - typical, 1.80 V, 252.6 mW
      - 1.38 mV, 0.077%
      - 1.39 mV, 0.077%
-     - signoff_base11
-   * - base, base11 (a533fe5)
+     - signoff_base12
+   * - base, base12 (6d4bb86)
      - the strap ends alone
-     - slow, 1.60 V, the workload's activity of signoff_base11
+     - slow, 1.60 V, the workload's activity of signoff_base12
      - 18.84 mV, 1.18%
-     - 18.31 mV, 1.14%
-     - signoff_base11 (``make ir-edge``)
-   * - south, south10 (62ffb92)
+     - 18.32 mV, 1.14%
+     - signoff_base12 (``make ir-edge``)
+   * - south, south12 (47db648)
      - the pins, every met5 strap along its length (sign-off's own)
-     - typical, 1.80 V, 254.2 mW
+     - typical, 1.80 V, 258.3 mW
      - 1.67 mV, 0.093%
-     - 1.27 mV, 0.070%
-     - signoff_south10
-   * - south, south10 (62ffb92)
+     - 1.27 mV, 0.071%
+     - signoff_south12
+   * - south, south12 (47db648)
      - the strap ends alone
-     - slow, 1.60 V, the workload's activity of signoff_south10
-     - 18.75 mV, 1.17%
-     - 18.72 mV, 1.17%
-     - signoff_south10 (``make ir-edge``)
+     - slow, 1.60 V, the workload's activity of signoff_south12
+     - 19.03 mV, 1.19%
+     - 19.01 mV, 1.19%
+     - signoff_south12 (``make ir-edge``)
    * - base, base8 (93ab260)
      - the pins, every met5 strap along its length (sign-off's own)
      - typical, 1.80 V, 254.5 mW

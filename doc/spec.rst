@@ -529,7 +529,8 @@ Results
      - base with repeater strips (base8, 93ab260)
      - own plan with repeater strips, the base8 logic (south8, 93ab260)
      - base, mended RTL (base11, a533fe5)
-     - own plan, base11's logic, 80% of the strip open (south10, 62ffb92)
+     - base, scan chains by share domain (base12, 6d4bb86)
+     - own plan, base12's logic, placement seed 3 (south12, 47db648)
    * - density at placement, band and strip under the notch
      - 0.656, 0.676
      - 0.599, 0.638
@@ -541,7 +542,8 @@ Results
      - 0.604, 0.572
      - 0.632, 0.603
      - 0.621, 0.516
-     - 0.638, 0.565
+     - 0.622, 0.516
+     - 0.639, 0.563
    * - trial global-route overflow (tracks)
      - 47,724
      - 33,363
@@ -553,7 +555,8 @@ Results
      - 35,045
      - 52,221
      - 17,223
-     - 25,134
+     - 16,719
+     - 31,593
    * - placed setup and hold (ns)
      - -0.069, +0.630
      - -0.057, +0.718
@@ -565,7 +568,8 @@ Results
      - -0.052, +0.322
      - +0.224, +0.224
      - -0.089, +0.397
-     - +0.186, +0.618
+     - -0.051, +0.447
+     - +0.388, +0.168
    * - routed setup and hold (ns), the flow's extraction
      - not routed
      - -0.416, +0.133
@@ -577,11 +581,14 @@ Results
      - -0.216, +0.160 (+0.012 and +0.157 at sign-off)
      - -0.554, +0.155
      - -0.043, +0.143 (+0.016 and +0.144 at sign-off)
-     - -0.055, +0.114 (+0.014 and +0.105 at sign-off)
+     - -0.005, +0.162 (+0.028 and +0.157 at sign-off)
+     - -0.132, +0.102 (+0.032 and +0.096 at sign-off)
    * - router violations
      - not routed
      - 39, all at the notch pins
      - 39, all at the notch pins
+     - 0
+     - 0
      - 0
      - 0
      - 0
@@ -602,8 +609,10 @@ Results
      - 0.680, 0.657
      - 0.651, 0.551
      - 0.667, 0.607
+     - 0.649, 0.555
+     - 0.685, 0.615
 
-The revision routes as the base does, with all 563 pins off the south edge in their base positions. Its router violations are the same 39 markers where the notch pins meet the router's obstruction of the notch, and sign-off's routing, antenna, placement, macro and grid checks pass on it (run south_10). The routed setup misses are output paths, read data of both windows, as in the base. Sign-off's slack check finds 8 of 263 outputs short by up to 0.150 ns (5 by up to 0.155 ns in the base), and everything else met. The flow's own timing reads more of them, 114 outputs against 43. The data paths take the same 5.1 to 5.2 ns, but the bus ports' registers get their clock 0.56 to 0.63 ns after the register that the port budgets count from, against 0.49 ns in the base. The strip under the notch held the same cells as in the base in 7% less area, and the buffers after placement took it to 0.690 (south_10). Global placement then opened 70% of the revision's strip, 74 x 0.65 / 0.690, and the routed revision stood at 0.645 and 0.646 (south_12). The netlist of the mended RTL fills the strip less: with 70% its band placed at 0.649 and its detailed route did not converge at the band's corner by the notch (south9), so the revision now opens 80% of the strip, and south10 routes with no violation at 0.667 and 0.607. Its routed netlist is proved equal to the base's with scan held off, and its pins off the south edge are those of the base in the routed layouts too. Placed from the base's routed logic (signoff_south_1), the revision keeps the base's cell sizes and adds its own repairs, and its routed band and strip end at 0.667 and 0.653, over the target; its frozen logic then passes at sign-off. Starting each cell from synthesis's drive, with a tie cell of its own at each constant macro input, and sizing cells for setup on sign-off's extraction in the last limit rounds, it ends at 0.652 and 0.649 with setup at -0.075 ns on 8 endpoints at sign-off (signoff_south_4, 1127e9c); the band stays 0.2 points over.
+The revision routes as the base does, with all 563 pins off the south edge in their base positions. Its router violations are the same 39 markers where the notch pins meet the router's obstruction of the notch, and sign-off's routing, antenna, placement, macro and grid checks pass on it (run south_10). The routed setup misses are output paths, read data of both windows, as in the base. Sign-off's slack check finds 8 of 263 outputs short by up to 0.150 ns (5 by up to 0.155 ns in the base), and everything else met. The flow's own timing reads more of them, 114 outputs against 43. The data paths take the same 5.1 to 5.2 ns, but the bus ports' registers get their clock 0.56 to 0.63 ns after the register that the port budgets count from, against 0.49 ns in the base. The strip under the notch held the same cells as in the base in 7% less area, and the buffers after placement took it to 0.690 (south_10). Global placement then opened 70% of the revision's strip, 74 x 0.65 / 0.690, and the routed revision stood at 0.645 and 0.646 (south_12). The netlist of the mended RTL fills the strip less: with 70% its band placed at 0.649 and its detailed route did not converge at the band's corner by the notch (south9), so the revision now opens 80% of the strip, and south10 routes with no violation at 0.667 and 0.607. On base12's netlist the placer's default draw did not route (south11: 1,505 violations left by the notch's inner corner), so the revision's global placement now takes seed 3, the one of three draws that the router's routability check judged routable, and south12 routes with no violation at 0.685 and 0.615. Its routed netlist is proved equal to the base's with scan held off, and its pins off the south edge are those of the base in the routed layouts too. Placed from the base's routed logic (signoff_south_1), the revision keeps the base's cell sizes and adds its own repairs, and its routed band and strip end at 0.667 and 0.653, over the target; its frozen logic then passes at sign-off. Starting each cell from synthesis's drive, with a tie cell of its own at each constant macro input, and sizing cells for setup on sign-off's extraction in the last limit rounds, it ends at 0.652 and 0.649 with setup at -0.075 ns on 8 endpoints at sign-off (signoff_south_4, 1127e9c); the band stays 0.2 points over.
 
 Timing
 ------

@@ -195,3 +195,7 @@ signoff_south10,make signoff with --record (south revision),+0.014 (sign-off),0.
 ci23,detailed route (CI: five iterations),-0.089 (placed),,0.397 (placed),17223,,landing check of b4d0151 (both revisions signed off) in a fresh clone with an empty HOME: 35 of 35 steps in 33 min; routed subset linosa_mee-base-capped open on its listed slack (-0.231 ns on 24 endpoints); trial global route 17223 tracks against 17422 in ci22 with the same flow
 base12,final and views (base),+0.027 (sign-off extraction; round 2),0.0,0.157,,0,RTL of d32256c with the flow of 6d4bb86 (scan chains kept to one share domain; 2135 neighbours moved at stitching): first ECO from -0.092 ns and 16 limit pins; rounds -0.055 then +0.027 with no limit pin; routed band 0.649 and strip 0.555; utilization 0.485; detailed route 0 violations; share check (domain rule) clean on the final netlist: 15217 registers and 263 output bits
 signoff_base12,make signoff with --record (base),+0.028 (sign-off),0.0,0.157 (sign-off),,0,SIGNOFF_JOBS=6 SIGNOFF_OPTIONS=--record make signoff at 48ff9a6 on layout base12: SIGNOFF PASS; power 252.6 mW; block rates 12.0 and 12.0; mutants 26 of 30 and 19 of 20 in control; own checks 16 of 16 (floorplan check passes: band 0.649 and strip 0.555); share check 15217 registers and 263 output bits with no violation; edge-fed IR 1.18% and 1.14%; scan flush 16 chains in 159 s
+south11,final (south revision; not signed off),-1.286 (flow),-46.686,0.153 (flow),62943,1602,make VARIANT=south final at 6d4bb86 on base12's routed netlist (placement seed 1): placed band 0.641 and strip 0.567; global route before detailed routing 144693 tracks; detailed route 210514 violations after the first pass and 1505 where the router stopped (10 iterations in 32 min) within 40 um of the notch's inner corner; ECO rounds on that route; not signed off
+south_draws,routability of the revision's placement (scratch),,,,,,scratch copies of 6d4bb86 at three or four threads on base12's netlist; the router's routability check (first-pass violations): seeds 1 2 3 on the detailed placement 174298 448225 39007 (only seed 3 routable) and after repair 216998 392680 50875; all engines unpadded 145057 34930 158379; NVM engine padded 2 478648 or 0 387218; 40% blockage over the corner's column 390057; 40 um keep-out at the corner 366390 in the real first pass; routability-driven placement trial 62943 (unchanged); 50% blockage 400 um west of the notch trial 132592
+south12,final and views (south revision),+0.014 (sign-off extraction; round 3),0.0,0.102 (flow),31593,0,make VARIANT=south final at 47db648 (placement seed 3) on base12's routed netlist: placed band 0.639 and strip 0.563; global route before detailed routing 38278 tracks; detailed route 43373 685 290 0 in 131 s; rounds -0.705 (4 limit pins) -0.111 +0.014; routed band 0.685 and strip 0.615; utilization 0.549; share check clean
+signoff_south12,make signoff with --record (south revision),+0.032 (sign-off),0.0,0.096 (sign-off),,0,SIGNOFF_JOBS=8 SIGNOFF_OPTIONS=--record make VARIANT=south signoff at 1945571 on layout south12: base built again first with the flow of 47db648 (final DEF netlist and GDS byte for byte base12's); SIGNOFF PASS 30 pass 4 n/a; frozen logic held to base12; power 258.3 mW; own checks 20 of 21 (the floorplan check fails on the band at 0.685); pins 563 of 563 and 167 of 167 supply shapes; equivalence with base12 and the RTL; share check clean under the domain rule; edge-fed IR 1.19% and 1.19%; scan flush 16 chains in 147 s
