@@ -199,3 +199,5 @@ south11,final (south revision; not signed off),-1.286 (flow),-46.686,0.153 (flow
 south_draws,routability of the revision's placement (scratch),,,,,,scratch copies of 6d4bb86 at three or four threads on base12's netlist; the router's routability check (first-pass violations): seeds 1 2 3 on the detailed placement 174298 448225 39007 (only seed 3 routable) and after repair 216998 392680 50875; all engines unpadded 145057 34930 158379; NVM engine padded 2 478648 or 0 387218; 40% blockage over the corner's column 390057; 40 um keep-out at the corner 366390 in the real first pass; routability-driven placement trial 62943 (unchanged); 50% blockage 400 um west of the notch trial 132592
 south12,final and views (south revision),+0.014 (sign-off extraction; round 3),0.0,0.102 (flow),31593,0,make VARIANT=south final at 47db648 (placement seed 3) on base12's routed netlist: placed band 0.639 and strip 0.563; global route before detailed routing 38278 tracks; detailed route 43373 685 290 0 in 131 s; rounds -0.705 (4 limit pins) -0.111 +0.014; routed band 0.685 and strip 0.615; utilization 0.549; share check clean
 signoff_south12,make signoff with --record (south revision),+0.032 (sign-off),0.0,0.096 (sign-off),,0,SIGNOFF_JOBS=8 SIGNOFF_OPTIONS=--record make VARIANT=south signoff at 1945571 on layout south12: base built again first with the flow of 47db648 (final DEF netlist and GDS byte for byte base12's); SIGNOFF PASS 30 pass 4 n/a; frozen logic held to base12; power 258.3 mW; own checks 20 of 21 (the floorplan check fails on the band at 0.685); pins 563 of 563 and 167 of 167 supply shapes; equivalence with base12 and the RTL; share check clean under the domain rule; edge-fed IR 1.19% and 1.19%; scan flush 16 chains in 147 s
+ci24,detailed route (CI: five iterations),-0.051 (placed),,0.447 (placed),15612,,landing check of 4ce2c75 in a fresh clone with an empty HOME: 36 of 37 steps in 36 min; check_floorplan_south failed on the revision's placed strip (0.655 against 0.65 with seed 3 on CI's capped-route base netlist) and is listed since; routed subset linosa_mee-base-capped open on its listed slack (-0.122 ns on 19 endpoints); the revision's capped route ended at 98861 violations
+ci25,detailed route (CI: five iterations),-0.051 (placed),,0.447 (placed),15612,,landing check of b08e1eb (both revisions signed off: signoff_base12 and signoff_south12) in a fresh clone with an empty HOME: 37 of 37 steps in 35 min; listed: the base's trial overflow, the revision's placed strip (0.655) and the capped route's slack
